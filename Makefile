@@ -1,0 +1,110 @@
+# Sohag-HDA build
+
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+PYTHON ?= python3
+NUM_CORES := 4
+
+LIBRARY := build/library
+SRAM_VIEWS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_*.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_*.lib \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x32_c2_bm_bist_*.lib)
+design_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+netlist = build/$(1)/results/ihp-sg13g2/$(1)/base/1_2_yosys.v
+
+.PHONY: library check-cells check-cells-fails synth-strip synth-top
+
+# Approved library
+# Derived again on every call, which takes a second; the synthesis steps below compare content, not dates.
+library:
+	$(PYTHON) flow/library/make_library.py --out $(LIBRARY) --check
+
+# Cell-list check
+CELL_CHECK_FILES ?= $(call netlist,hazard_strip) $(call netlist,hazard_engine)
+
+check-cells: synth-strip synth-top
+	$(PYTHON) flow/library/check_cells.py $(CELL_CHECK_FILES)
+
+# The check must reject the hand-written netlist and name both of its unapproved cells.
+check-cells-fails:
+	@mkdir -p build/cell_check
+	@status=0; $(PYTHON) flow/library/check_cells.py tests/cases/cell_check/bad_netlist.v \
+	  > build/cell_check/bad_netlist.log || status=$$?; \
+	cat build/cell_check/bad_netlist.log; \
+	if [ $$status -ne 1 ] || ! grep -q 'unapproved cell sg13g2_and4_1 ' build/cell_check/bad_netlist.log \
+	  || ! grep -q 'unapproved cell sg13g2_dlygate4sd1_1 ' build/cell_check/bad_netlist.log; then \
+	  echo "check_cells did not reject tests/cases/cell_check/bad_netlist.v (exit $$status)"; exit 1; \
+	fi; \
+	echo "check_cells rejects tests/cases/cell_check/bad_netlist.v, as it must"
+
+# Synthesis
+# Yosys runs again only when the hash of its inputs changes. The hash covers the RTL, the settings,
+# the constraints, the approved and macro libraries, the flow's synthesis scripts and the Yosys version.
+# $(1) level, $(2) extra inputs
+define synthesize
+	mkdir -p build/$(1)
+	@inputs="$(call design_files,$(1)) designs/$(1).json flow/$(1)/config.mk flow/constraints/$(1).sdc \
+	  $(wildcard $(LIBRARY)/*.lib) $(LIBRARY)/dont_use.txt $(SRAM_VIEWS) $(2) \
+	  $(wildcard $(FLOW_HOME)/scripts/synth*.tcl) $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk"; \
+	hash=$$( (sha256sum $$inputs && yosys -V) | sha256sum | cut -d' ' -f1 ); \
+	if [ -f build/$(1)/synth.sha256 ] && [ "$$(cat build/$(1)/synth.sha256)" = "$$hash" ] \
+	  && [ -f $(call netlist,$(1)) ]; then \
+	  echo "$(1): synthesis inputs unchanged"; \
+	else \
+	  rm -f build/$(1)/synth.sha256; \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	    WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(NUM_CORES) clean_synth do-yosys-canonicalize do-yosys; \
+	  echo "$$hash" > build/$(1)/synth.sha256; \
+	fi
+	$(PYTHON) flow/synthesis/synth_report.py $(call netlist,$(1)) --top $(1) \
+	  --liberty $(LIBRARY)/sg13g2_stdcell_slow_1p08V_125C.lib --out build/$(1)/synth_report.txt
+endef
+
+synth-strip: library
+	$(call synthesize,hazard_strip,)
+
+synth-top: library
+	$(call synthesize,hazard_engine,flow/hazard_engine/strip_parameters.tcl $(wildcard build/hazard_strip/views/*))
+
+# Floorplan, power grid and placement
+# Each stage saves its database and runs again only when the hash of its inputs changes: the previous
+# stage's database, its own scripts, the constraints and the approved library.
+THREADS := 4
+STAGES := flow/stages
+STRIP_PNR := build/hazard_strip/pnr
+ENGINE_PNR := build/hazard_engine/pnr
+STAGE_COMMON := $(STAGES)/paths.tcl $(STAGES)/load.tcl $(STAGES)/physical.tcl $(wildcard $(LIBRARY)/*.lib)
+
+# $(1) output folder, $(2) stage name, $(3) script, $(4) inputs, $(5) extra environment
+define stage
+	@mkdir -p $(1)
+	@hash=$$( (sha256sum $(4) $(3) $(STAGE_COMMON) && openroad -version) | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(1)/$(2).sha256 ] && [ "$$(cat $(1)/$(2).sha256)" = "$$hash" ]; then \
+	  echo "$(2): inputs unchanged"; \
+	else \
+	  rm -f $(1)/$(2).sha256; \
+	  echo "$(2): running $(3)"; \
+	  env STAGE_OUT=$(CURDIR)/$(1) THREADS=$(THREADS) $(5) openroad -exit -no_init -threads $(THREADS) $(3) \
+	    > $(1)/$(2).log 2>&1 || { tail -20 $(1)/$(2).log; exit 1; }; \
+	  $(PYTHON) flow/checks/check_log.py $(1)/$(2).log; \
+	  echo "$$hash" > $(1)/$(2).sha256; \
+	fi
+endef
+
+STRIP_ENV := NETLIST=$(CURDIR)/$(call netlist,hazard_strip) SDC=$(CURDIR)/flow/constraints/hazard_strip.sdc
+
+.PHONY: floorplan-strip pdn-strip place-strip check-floorplan check-floorplan-fails
+
+floorplan-strip: synth-strip
+	$(call stage,$(STRIP_PNR),1_floorplan,$(STAGES)/strip_floorplan.tcl,$(call netlist,hazard_strip) flow/constraints/hazard_strip.sdc $(STAGES)/scan_replace.tcl,$(STRIP_ENV))
+
+pdn-strip: floorplan-strip
+	$(call stage,$(STRIP_PNR),2_pdn,$(STAGES)/strip_pdn_stage.tcl,$(STRIP_PNR)/1_floorplan.odb $(STAGES)/strip_pdn.tcl,$(STRIP_ENV))
+
+place-strip: pdn-strip
+	$(call stage,$(STRIP_PNR),3_place,$(STAGES)/strip_place.tcl,$(STRIP_PNR)/2_pdn.odb $(STAGES)/scan_stitch.tcl flow/constraints/hazard_strip.sdc,$(STRIP_ENV))
+
+# Floorplan and scan targets of the placed strip
+check-floorplan: place-strip
+	env ODB=$(CURDIR)/$(STRIP_PNR)/3_place.odb FLOW_SETTINGS=$(CURDIR)/flow/hazard_strip/config.mk \
+	  openroad -exit -no_init flow/checks/check_floorplan.tcl | tee $(STRIP_PNR)/check_floorplan.log

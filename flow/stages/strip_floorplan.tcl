@@ -1,0 +1,143 @@
+# hazard_strip floorplan: outline, macro rows, halos, pins and tracks
+
+set stages [file dirname [info script]]
+source $stages/physical.tcl
+source $stages/load.tcl
+set out $::env(STAGE_OUT)
+file mkdir $out
+
+read_verilog $::env(NETLIST)
+link_design hazard_strip
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+read_sdc $::env(SDC)
+
+# Synthesis buffers go before sizing; repair places its own later.
+remove_buffers
+
+# Outline from the measured cell area
+# Scan replacement follows in the next stage, so each flop is counted at its scan twin's area.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set scan_master [$db findMaster sg13g2_sdfrbpq_1]
+set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / 1e6}]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match sg13g2_dfrbpq_* [$master getName]]} {
+    set cell_area [expr {$cell_area + $scan_area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set utilization 0.52
+set aspect 3.0
+set site_width 0.48
+set row_height 3.78
+set core_area [expr {($macro_area + $cell_area) / $utilization}]
+set sites [expr {int(ceil(sqrt($core_area * $aspect) / $site_width))}]
+set rows [expr {int(ceil($core_area / ($sites * $site_width) / $row_height))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um" \
+  $cell_area $macro_area $core_width $core_height]
+
+# The margins are whole numbers of sites and rows, and of the routing tracks.
+set margin_x 10.08
+set margin_y 11.34
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+initialize_floorplan -site CoreSite \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+# Tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# Macro rows
+# Every signal pin sits on the macro's bottom edge, so the north row stays R0 and the south row is
+# mirrored (MX) to turn its pins up; both rows then face the logic band between them.
+set gap 40.0
+set halo 20.0
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set north_row {u_elev u_rough}
+set south_row {u_colsum0 u_colsum1 u_score}
+set macro_edges {}
+
+set x $core_left
+foreach name $north_row {
+  set inst [$block findInst $name/u_macro]
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / 1e3}]
+  set height [expr {[$master getHeight] / 1e3}]
+  set y [expr {$core_top - $height}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  dict set macro_edges $name [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+  set x [expr {$x + $width + $gap}]
+}
+
+set x $core_left
+foreach name $south_row {
+  set inst [$block findInst $name/u_macro]
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / 1e3}]
+  set height [expr {[$master getHeight] / 1e3}]
+  place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation MX
+  dict set macro_edges $name [list $x $core_bottom [expr {$x + $width}] [expr {$core_bottom + $height}]]
+  set x [expr {$x + $width + $gap}]
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Halos
+# Hard placement blockages around each macro keep cells off the pin edge and out of the gaps, which
+# stay free for routing and the clock and scan paths.
+foreach {name box} $macro_edges {
+  lassign $box x0 y0 x1 y1
+  odb::dbBlockage_create $block \
+    [expr {int(($x0 - $halo) * $dbu)}] [expr {int(($y0 - $halo) * $dbu)}] \
+    [expr {int(($x1 + $halo) * $dbu)}] [expr {int(($y1 + $halo) * $dbu)}]
+}
+
+# Logic band between the rows
+lassign [dict get $macro_edges u_elev] elev_x0 elev_y0 elev_x1 elev_y1
+lassign [dict get $macro_edges u_rough] rough_x0 rough_y0 rough_x1 rough_y1
+lassign [dict get $macro_edges u_colsum0] colsum0_x0 colsum0_y0 colsum0_x1 colsum0_y1
+lassign [dict get $macro_edges u_colsum1] colsum1_x0 colsum1_y0 colsum1_x1 colsum1_y1
+set band_bottom [expr {$colsum0_y1 + $halo}]
+set band_top [expr {$elev_y0 - $halo}]
+puts [format "band: %.2f to %.2f um, %.2f um high" $band_bottom $band_top [expr {$band_top - $band_bottom}]]
+
+# Pins
+# West and east pins stay inside the band. The north pins enter at the gap between u_elev and u_rough,
+# and scan_out leaves at the gap between the two column-sum macros, right below the next strip's entry.
+set west_pins [get_ports -quiet {lane_* cfg_*}]
+set east_pins [get_ports -quiet {out_* site_*}]
+set north_pins [get_ports -quiet {clk rst_n scan_enable test_mode scan_in* bist_*}]
+set south_pins [get_ports -quiet {scan_out*}]
+set_io_pin_constraint -pin_names $west_pins -region [format "left:%.2f-%.2f" $band_bottom $band_top]
+set_io_pin_constraint -pin_names $east_pins -region [format "right:%.2f-%.2f" $band_bottom $band_top]
+set_io_pin_constraint -pin_names $north_pins -region [format "top:%.2f-%.2f" $elev_x1 $rough_x0]
+set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" $colsum0_x1 $colsum1_x0]
+place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
+
+# Scan flip-flops before the grid
+source $stages/scan_replace.tcl
+
+report_design_area
+write_db $out/1_floorplan.odb
