@@ -108,3 +108,53 @@ place-strip: pdn-strip
 check-floorplan: place-strip
 	env ODB=$(CURDIR)/$(STRIP_PNR)/3_place.odb FLOW_SETTINGS=$(CURDIR)/flow/hazard_strip/config.mk \
 	  openroad -exit -no_init flow/checks/check_floorplan.tcl | tee $(STRIP_PNR)/check_floorplan.log
+
+# The check must reject a strip whose u_elev is mirrored and has lost its halo.
+check-floorplan-fails: place-strip
+	env ODB=$(CURDIR)/$(STRIP_PNR)/3_place.odb BAD_ODB=$(CURDIR)/$(STRIP_PNR)/broken.odb \
+	  openroad -exit -no_init tests/cases/floorplan_check/break_floorplan.tcl > $(STRIP_PNR)/broken.log 2>&1
+	@status=0; env ODB=$(CURDIR)/$(STRIP_PNR)/broken.odb FLOW_SETTINGS=$(CURDIR)/flow/hazard_strip/config.mk \
+	  openroad -exit -no_init flow/checks/check_floorplan.tcl > $(STRIP_PNR)/check_broken.log 2>&1 || status=$$?; \
+	grep FAIL $(STRIP_PNR)/check_broken.log || true; \
+	if [ $$status -eq 0 ] || ! grep -q 'FAIL macro/u_elev' $(STRIP_PNR)/check_broken.log; then \
+	  echo "check_floorplan did not reject the broken strip"; exit 1; fi; \
+	echo "check_floorplan rejects the broken strip, as it must"
+
+# The log check must reject a log with an unmatched port, unconstrained endpoints and an open supply.
+.PHONY: check-log-fails
+check-log-fails:
+	@status=0; $(PYTHON) flow/checks/check_log.py tests/cases/flow_log/bad_stage.log || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check_log did not reject tests/cases/flow_log/bad_stage.log"; exit 1; fi; \
+	echo "check_log rejects tests/cases/flow_log/bad_stage.log, as it must"
+
+# Model self-tests
+.PHONY: model-test
+model-test:
+	$(PYTHON) model/test_model.py
+
+# Sign-off groups that need only the sources
+.PHONY: function
+function:
+	signoff run signoff/hazard_engine.toml --only lock,design,bench,mutants --out build/ci/engine_function
+	signoff run signoff/hazard_strip.toml --only lock,design --out build/ci/strip_function
+
+# Constraints and taps before routing
+.PHONY: early
+early: place-strip synth-top
+	signoff run signoff/hazard_strip.toml --early $(STRIP_PNR)/3_place.odb --out build/ci/strip_early
+	signoff run signoff/hazard_engine.toml --early $(call netlist,hazard_engine) --out build/ci/engine_early
+
+# Continuous integration, the README's test command
+.PHONY: ci
+ci: library check-cells-fails check-log-fails model-test function check-cells place-strip check-floorplan check-floorplan-fails early
+
+# Strip views for the engine, one session a corner
+# Until the strip is routed, the views come from its placed database with estimated wires.
+STRIP_VIEW_ODB ?= $(STRIP_PNR)/3_place.odb
+.PHONY: views-strip
+views-strip: place-strip
+	$(call stage,$(STRIP_PNR),4_views_slow,$(STAGES)/strip_views.tcl,$(STRIP_VIEW_ODB) flow/constraints/hazard_strip.sdc,$(STRIP_ENV) VIEW_CORNER=slow VIEW_ODB=$(CURDIR)/$(STRIP_VIEW_ODB))
+	$(call stage,$(STRIP_PNR),4_views_fast,$(STAGES)/strip_views.tcl,$(STRIP_VIEW_ODB) flow/constraints/hazard_strip.sdc,$(STRIP_ENV) VIEW_CORNER=fast VIEW_ODB=$(CURDIR)/$(STRIP_VIEW_ODB))
+	$(call stage,$(STRIP_PNR),4_views_typ,$(STAGES)/strip_views.tcl,$(STRIP_VIEW_ODB) flow/constraints/hazard_strip.sdc,$(STRIP_ENV) VIEW_CORNER=typ VIEW_ODB=$(CURDIR)/$(STRIP_VIEW_ODB))
+	@mkdir -p build/hazard_strip/views
+	cp $(STRIP_PNR)/views/* build/hazard_strip/views/

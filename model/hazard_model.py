@@ -25,7 +25,7 @@ MIN_FRAME_GAP = 2400
 BIST_MIN_CYCLES = 5120
 BIST_MAX_CYCLES = 5400
 KEY = 0x4844
-LIST_DEPTH = 16
+LIST_DEPTH = 9
 MASK32 = 0xFFFFFFFF
 
 # Frames and requests this close to a boundary of the memory test cannot be predicted.

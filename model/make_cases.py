@@ -21,7 +21,7 @@ BIST = 16
 DRAIN_CYCLES = 3000
 
 DEFAULT = model.Settings(
-    list_depth=16, spacing=24, weight_slope=2, weight_deviation=2, weight_roughness=1,
+    list_depth=model.LIST_DEPTH, spacing=24, weight_slope=2, weight_deviation=2, weight_roughness=1,
     slope_threshold=(2366 * 3, 2366 * 8, 2366 * 16),
     deviation_threshold=(169 * 6, 169 * 15, 169 * 40),
     roughness_threshold=(169 * 3, 169 * 6, 169 * 10, 169 * 15, 169 * 22, 169 * 32, 169 * 50),
@@ -403,7 +403,7 @@ def terraces(seed):
 
 
 def case_plateau():
-    plateau = settings(list_depth=16, spacing=20)
+    plateau = settings(list_depth=model.LIST_DEPTH, spacing=20)
     stimulus = Source()
     begin(stimulus)
     stimulus.frame(model.encode_packet(plateau), flat_lanes((12000,) * 4))
@@ -413,7 +413,7 @@ def case_plateau():
 
     def check(engine):
         flat, terraced = engine.frames
-        assert len(flat.sites) == 16 and len(terraced.sites) == 16
+        assert len(flat.sites) == model.LIST_DEPTH and len(terraced.sites) == model.LIST_DEPTH
         for frame in engine.frames:
             for a in frame.sites:
                 for b in frame.sites:
@@ -441,7 +441,7 @@ def clustered(seed):
 
 
 def case_settings():
-    first = settings(list_depth=16, spacing=40)
+    first = settings(list_depth=model.LIST_DEPTH, spacing=40)
     second = model.Settings(
         list_depth=4, spacing=3, weight_slope=3, weight_deviation=1, weight_roughness=2,
         slope_threshold=(2366 * 1, 2366 * 4, 2366 * 9),
@@ -556,7 +556,7 @@ def case_bist():
     stimulus.gap_to_next()
 
     # The packet and the second request meet in one idle cycle, and the packet is taken first.
-    two = stimulus.frame(model.encode_packet(settings(list_depth=17)), realistic(73).lanes())
+    two = stimulus.frame(model.encode_packet(settings(list_depth=model.LIST_DEPTH + 1)), realistic(73).lanes())
     stimulus.edit(two, bist=True)
     second_grant = stimulus.last_sample + model.MIN_FRAME_GAP + 1
     finish(stimulus, after=second_grant + model.BIST_MAX_CYCLES + 600)
@@ -598,7 +598,7 @@ def case_list_limits():
     lanes = tie_pads(81).lanes()
     stimulus = Source()
     begin(stimulus)
-    stimulus.frame(model.encode_packet(settings(list_depth=16, spacing=0), reserved=RESERVED), lanes)
+    stimulus.frame(model.encode_packet(settings(list_depth=model.LIST_DEPTH, spacing=0), reserved=RESERVED), lanes)
     stimulus.gap_to_next()
     # Thresholds above the range of their measure are never reached, whatever their upper bits.
     single = settings(list_depth=1, spacing=63, weight_slope=1, weight_deviation=0, weight_roughness=3,
@@ -611,7 +611,7 @@ def case_list_limits():
 
     def check(engine):
         full, single = engine.frames
-        assert len(full.sites) == 16 and len(single.sites) == 1
+        assert len(full.sites) == model.LIST_DEPTH and len(single.sites) == 1
         assert all(len(entries) == model.LIST_DEPTH for entries in full.strip_entries)
         scores = [site[0] for site in full.sites]
         assert len(set(scores)) == 1
@@ -623,7 +623,7 @@ def case_list_limits():
 
 
 SUPERSEDED = model.Settings(
-    list_depth=16, spacing=24, weight_slope=3, weight_deviation=3, weight_roughness=1,
+    list_depth=model.LIST_DEPTH, spacing=24, weight_slope=3, weight_deviation=3, weight_roughness=1,
     slope_threshold=(12000, 40000, 80000), deviation_threshold=(300, 1000, 5000),
     roughness_threshold=tuple(168 * (120 + 40 * j) for j in range(7)),
 )
@@ -692,7 +692,7 @@ def case_superseded():
                   for row, column in patches]
         assert scores == [8, 7, 6, 5, 4, 3] * 3 + [9], scores
         entries = frame.strip_entries[SUPERSEDED_STRIP]
-        assert len(entries) == 16 and sum(entry.superseded for entry in entries) == 12
+        assert len(entries) == model.LIST_DEPTH and sum(entry.superseded for entry in entries) == model.LIST_DEPTH - 4
         isolated = (9, patches[-1][0], patches[-1][1] - offset + model.TILE_COLUMNS * SUPERSEDED_STRIP)
         assert isolated in frame.sites and len(frame.sites) == 4, frame.sites
         expect_status(frame, count=4, frame_count=1)

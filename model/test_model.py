@@ -230,10 +230,10 @@ def test_packet_check():
     beats = model.encode_packet(settings)
     assert not decode(model.encode_packet(settings, key=0x4845))[0]
     assert not decode(model.encode_packet(settings, check_error=1))[0]
-    for depth in (0, 17, 31):
+    for depth in (0, model.LIST_DEPTH + 1, 31):
         bad = model.Settings(**{**settings.__dict__, "list_depth": depth})
         assert not decode(model.encode_packet(bad))[0]
-    assert decode(model.encode_packet(model.Settings(**{**settings.__dict__, "list_depth": 16})))[0]
+    assert decode(model.encode_packet(model.Settings(**{**settings.__dict__, "list_depth": model.LIST_DEPTH})))[0]
     assert not decode(beats, valid=[1, 1, 1, 0, 1, 1, 1, 1])[0]
     assert not decode(beats, last=[0, 0, 0, 0, 0, 0, 1, 1])[0]
     assert not decode(beats, last=[0] * 8)[0]

@@ -40,3 +40,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 8470
 export ABC_AREA = 1
 export SYNTH_HIERARCHICAL = 1
 export REMOVE_ABC_BUFFERS = 1
+
+# Routing layers
+# Signals stay on Metal2 to Metal5; TopMetal1 carries the strip's supply pins.
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

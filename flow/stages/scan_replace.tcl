@@ -15,10 +15,24 @@ if {$scan_enable eq "NULL"} {
   error "scan_replace: no net scan_enable"
 }
 
+# The reset synchronizer stays out of the chains, so that no chain ends on its first stage.
+if {![info exists scan_exclude]} {
+  set scan_exclude {}
+}
+
 set replaced 0
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {![dict exists $twins $master_name]} {
+    continue
+  }
+  set excluded 0
+  foreach pattern $scan_exclude {
+    if {[string match $pattern [$inst getName]]} {
+      set excluded 1
+    }
+  }
+  if {$excluded} {
     continue
   }
   set name [$inst getName]

@@ -19,7 +19,9 @@ set flops [lsort -real -index 2 -decreasing $flops]
 set count [llength $flops]
 puts "scan_stitch: $count flops in $chains chains"
 
-set entry_x [[[$block findBTerm {scan_in[0]}] getBBox] xCenter]
+if {![info exists entry_x]} {
+  set entry_x [[[$block findBTerm {scan_in[0]}] getBBox] xCenter]
+}
 
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $count / $chains}]
@@ -46,7 +48,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [lsort -real -index 1 -increasing $home_upper]]
 
   # Input buffer at the chain's entry
-  set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  # A strip's chains start at its scan_in ports; the engine's continue from strip 3's scan_out nets.
+  if {[info exists chain_heads]} {
+    set scan_in [$block findNet [lindex $chain_heads $chain]]
+  } else {
+    set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  }
   set entry_net [odb::dbNet_create $block "scan_chain${chain}_in"]
   set entry_buffer [odb::dbInst_create $block $buffer_master "scan_chain${chain}_in_buffer"]
   [$entry_buffer findITerm A] connect $scan_in

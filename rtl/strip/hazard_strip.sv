@@ -4,7 +4,7 @@
 // the score stream, and the minimum filter and site list the list. The five macros sit here behind their
 // wrappers, shared between the units and memory_bist.
 module hazard_strip #(
-  parameter int LIST_DEPTH = 16
+  parameter int LIST_DEPTH = 9
 ) (
   input  logic        lane_start,
   input  logic        lane_valid,

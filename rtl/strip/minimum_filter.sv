@@ -203,12 +203,12 @@ module minimum_filter (
   end
 
   assign center_score = center_delay[2];
-  assign at_most[6] = center_score <= column_minimum[3:0];
 
   always_comb begin
     for (int k = 0; k < 6; k++) begin
       at_most[k] = center_score <= window[k];
     end
+    at_most[6] = center_score <= column_minimum[3:0];
   end
 
   assign candidate = (center_score != UNSAFE) & (&at_most);

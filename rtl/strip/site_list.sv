@@ -4,7 +4,7 @@
 // superseded. Once the last candidate of row 497 is in, the list is presented head first, one entry a
 // cycle, and superseded entries are skipped.
 module site_list #(
-  parameter int LIST_DEPTH = 16
+  parameter int LIST_DEPTH = 9
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -107,7 +107,9 @@ module site_list #(
   end
 
   assign early_at_most_candidate = candidate_score <= flag_score;
-  assign early_near_candidate = (candidate_row >= row_low) & (candidate_col >= col_low) & (candidate_col < col_limit);
+  assign early_near_candidate = (candidate_row >= row_low)
+                              & (candidate_col >= col_low)
+                              & (candidate_col < col_limit);
 
   // Decision on the registered candidate
   logic         at_most [N];

@@ -3,7 +3,7 @@
 // first sample the bank takes the staged fields, only when the packet is good, so it always holds the
 // last good settings, and it stays put until the next frame's first sample.
 module config_decoder #(
-  parameter int LIST_DEPTH = 16
+  parameter int LIST_DEPTH = 9
 ) (
   input  logic             clk,
   input  logic             rst_n,

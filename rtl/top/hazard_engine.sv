@@ -4,7 +4,7 @@
 // the test_mode multiplexer sits after those stages, so scan shift through the stage flops never resets
 // a strip.
 module hazard_engine #(
-  parameter int LIST_DEPTH = 16
+  parameter int LIST_DEPTH = 9
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -3,7 +3,7 @@
 // counted by row and column to find the first and last beat of the frame. The status flags are copied
 // in the cycle after the frame's last sample, so they are stable while the next frame's events gather.
 module output_framer #(
-  parameter int LIST_DEPTH = 16,
+  parameter int LIST_DEPTH = 9,
   localparam int INDEX_WIDTH = $clog2(LIST_DEPTH)
 ) (
   input  logic                   clk,

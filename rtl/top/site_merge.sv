@@ -4,7 +4,7 @@
 // pipeline, so no pick is made until that has passed. The merge ends at list_depth kept sites, when every
 // strip shows site_last, or when the framer closes the list.
 module site_merge #(
-  parameter int LIST_DEPTH = 16,
+  parameter int LIST_DEPTH = 9,
   parameter int PIPELINE_STAGES = 2,
   localparam int INDEX_WIDTH = $clog2(LIST_DEPTH)
 ) (

@@ -1,0 +1,27 @@
+# hazard_strip abstract and timing view of one corner, for the engine
+
+# Each corner is written in a session of its own: with several corners loaded, every view would carry
+# the slow corner's clock-to-output and hide hold misses at the engine.
+set stages [file dirname [info script]]
+set out $::env(STAGE_OUT)
+set corner $::env(VIEW_CORNER)
+source $stages/paths.tcl
+
+define_corners $corner
+set cell_lib [dict get {slow sg13g2_stdcell_slow_1p08V_125C fast sg13g2_stdcell_fast_1p32V_m40C typ sg13g2_stdcell_typ_1p20V_25C} $corner]
+set macro_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
+read_liberty $library/$cell_lib.lib
+foreach macro $macros {
+  read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_suffix.lib
+}
+read_db $::env(VIEW_ODB)
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::env(TIMING_VIEW) 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+file mkdir $out/views
+write_timing_model -library_name hazard_strip_$corner -cell_name hazard_strip $out/views/hazard_strip_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/views/hazard_strip.lef
+}
