@@ -64,7 +64,7 @@ synth-strip: library
 	$(call synthesize,hazard_strip,)
 
 synth-top: library
-	$(call synthesize,hazard_engine,flow/hazard_engine/strip_parameters.tcl $(wildcard build/hazard_strip/views/*))
+	$(call synthesize,hazard_engine,flow/hazard_engine/strip_parameters.tcl)
 
 # Floorplan, power grid and placement
 # Each stage saves its database and runs again only when the hash of its inputs changes: the previous
@@ -78,7 +78,7 @@ STAGE_COMMON := $(STAGES)/paths.tcl $(STAGES)/load.tcl $(STAGES)/physical.tcl $(
 # $(1) output folder, $(2) stage name, $(3) script, $(4) inputs, $(5) extra environment
 define stage
 	@mkdir -p $(1)
-	@hash=$$( (sha256sum $(4) $(3) $(STAGE_COMMON) && openroad -version) | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( (sha256sum $(4) $(3) $(STAGE_COMMON) && openroad -version && echo "$(5)") | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(1)/$(2).sha256 ] && [ "$$(cat $(1)/$(2).sha256)" = "$$hash" ]; then \
 	  echo "$(2): inputs unchanged"; \
 	else \
@@ -91,7 +91,8 @@ define stage
 	fi
 endef
 
-STRIP_ENV := NETLIST=$(CURDIR)/$(call netlist,hazard_strip) SDC=$(CURDIR)/flow/constraints/hazard_strip.sdc
+# The stages repair in the functional mode; shift paths get their own hold repair with the clock tree.
+STRIP_ENV := NETLIST=$(CURDIR)/$(call netlist,hazard_strip) SDC=$(CURDIR)/flow/constraints/hazard_strip.sdc SIGNOFF_MODE=func
 
 .PHONY: floorplan-strip pdn-strip place-strip check-floorplan check-floorplan-fails
 
@@ -102,7 +103,7 @@ pdn-strip: floorplan-strip
 	$(call stage,$(STRIP_PNR),2_pdn,$(STAGES)/strip_pdn_stage.tcl,$(STRIP_PNR)/1_floorplan.odb $(STAGES)/strip_pdn.tcl,$(STRIP_ENV))
 
 place-strip: pdn-strip
-	$(call stage,$(STRIP_PNR),3_place,$(STAGES)/strip_place.tcl,$(STRIP_PNR)/2_pdn.odb $(STAGES)/scan_stitch.tcl flow/constraints/hazard_strip.sdc,$(STRIP_ENV))
+	$(call stage,$(STRIP_PNR),3_place,$(STAGES)/strip_place.tcl,$(STRIP_PNR)/2_pdn.odb $(STAGES)/scan_stitch.tcl $(STAGES)/place_repair.tcl flow/constraints/hazard_strip.sdc,$(STRIP_ENV))
 
 # Floorplan and scan targets of the placed strip
 check-floorplan: place-strip
@@ -153,8 +154,38 @@ ci: library check-cells-fails check-log-fails model-test function check-cells pl
 STRIP_VIEW_ODB ?= $(STRIP_PNR)/3_place.odb
 .PHONY: views-strip
 views-strip: place-strip
-	$(call stage,$(STRIP_PNR),4_views_slow,$(STAGES)/strip_views.tcl,$(STRIP_VIEW_ODB) flow/constraints/hazard_strip.sdc,$(STRIP_ENV) VIEW_CORNER=slow VIEW_ODB=$(CURDIR)/$(STRIP_VIEW_ODB))
-	$(call stage,$(STRIP_PNR),4_views_fast,$(STAGES)/strip_views.tcl,$(STRIP_VIEW_ODB) flow/constraints/hazard_strip.sdc,$(STRIP_ENV) VIEW_CORNER=fast VIEW_ODB=$(CURDIR)/$(STRIP_VIEW_ODB))
-	$(call stage,$(STRIP_PNR),4_views_typ,$(STAGES)/strip_views.tcl,$(STRIP_VIEW_ODB) flow/constraints/hazard_strip.sdc,$(STRIP_ENV) VIEW_CORNER=typ VIEW_ODB=$(CURDIR)/$(STRIP_VIEW_ODB))
+	$(call stage,$(STRIP_PNR),4_views_slow,$(STAGES)/strip_views.tcl,$(STRIP_VIEW_ODB) flow/constraints/hazard_strip.sdc,$(STRIP_ENV) SIGNOFF_MODE=flow VIEW_CORNER=slow VIEW_ODB=$(CURDIR)/$(STRIP_VIEW_ODB))
+	$(call stage,$(STRIP_PNR),4_views_fast,$(STAGES)/strip_views.tcl,$(STRIP_VIEW_ODB) flow/constraints/hazard_strip.sdc,$(STRIP_ENV) SIGNOFF_MODE=flow VIEW_CORNER=fast VIEW_ODB=$(CURDIR)/$(STRIP_VIEW_ODB))
+	$(call stage,$(STRIP_PNR),4_views_typ,$(STAGES)/strip_views.tcl,$(STRIP_VIEW_ODB) flow/constraints/hazard_strip.sdc,$(STRIP_ENV) SIGNOFF_MODE=flow VIEW_CORNER=typ VIEW_ODB=$(CURDIR)/$(STRIP_VIEW_ODB))
 	@mkdir -p build/hazard_strip/views
 	cp $(STRIP_PNR)/views/* build/hazard_strip/views/
+
+# Engine floorplan, power grid and placement on the strip's views
+STRIP_VIEWS := build/hazard_strip/views
+ENGINE_ENV := NETLIST=$(CURDIR)/$(call netlist,hazard_engine) SDC=$(CURDIR)/flow/constraints/hazard_engine.sdc SIGNOFF_MODE=func \
+  STRIP_LEF=$(CURDIR)/$(STRIP_VIEWS)/hazard_strip.lef STRIP_LIB_SLOW=$(CURDIR)/$(STRIP_VIEWS)/hazard_strip_slow.lib \
+  STRIP_LIB_FAST=$(CURDIR)/$(STRIP_VIEWS)/hazard_strip_fast.lib
+ENGINE_VIEW_INPUTS = $(STRIP_VIEWS)/hazard_strip.lef $(STRIP_VIEWS)/hazard_strip_slow.lib $(STRIP_VIEWS)/hazard_strip_fast.lib
+
+.PHONY: floorplan-engine pdn-engine place-engine
+floorplan-engine: views-strip synth-top
+	$(call stage,$(ENGINE_PNR),1_floorplan,$(STAGES)/engine_floorplan.tcl,$(call netlist,hazard_engine) flow/constraints/hazard_engine.sdc $(STAGES)/scan_replace.tcl $(ENGINE_VIEW_INPUTS),$(ENGINE_ENV))
+
+pdn-engine: floorplan-engine
+	$(call stage,$(ENGINE_PNR),2_pdn,$(STAGES)/engine_pdn.tcl,$(ENGINE_PNR)/1_floorplan.odb,$(ENGINE_ENV))
+
+place-engine: pdn-engine
+	$(call stage,$(ENGINE_PNR),3_place,$(STAGES)/engine_place.tcl,$(ENGINE_PNR)/2_pdn.odb $(STAGES)/scan_stitch.tcl $(STAGES)/place_repair.tcl flow/constraints/hazard_engine.sdc,$(ENGINE_ENV))
+
+# Layout pictures for the README and the run records
+.PHONY: images
+images:
+	@mkdir -p doc/images
+	env IMAGE_ODB=$(CURDIR)/$(STRIP_PNR)/3_place.odb IMAGE_BOXES=$(CURDIR)/$(STRIP_PNR)/boxes.txt \
+	  openroad -exit -no_init flow/report/dump_boxes.tcl > $(STRIP_PNR)/boxes.log 2>&1
+	$$PYTHON_EXE flow/report/layout_image.py $(STRIP_PNR)/boxes.txt doc/images/hazard_strip_place.png 1200
+	if [ -f $(ENGINE_PNR)/3_place.odb ]; then \
+	  env IMAGE_ODB=$(CURDIR)/$(ENGINE_PNR)/3_place.odb IMAGE_BOXES=$(CURDIR)/$(ENGINE_PNR)/boxes.txt \
+	    openroad -exit -no_init flow/report/dump_boxes.tcl > $(ENGINE_PNR)/boxes.log 2>&1; \
+	  $$PYTHON_EXE flow/report/layout_image.py $(ENGINE_PNR)/boxes.txt doc/images/hazard_engine_place.png 800; \
+	fi

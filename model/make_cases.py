@@ -1,5 +1,6 @@
 """Writes the testbench case files under tests/cases from the reference model."""
 
+import dataclasses
 import sys
 import time
 from pathlib import Path
@@ -716,6 +717,154 @@ def case_empty_list():
     return stimulus, check
 
 
+# Exact candidate layouts
+# Each patch is an untextured cell with its own deviation, inside a checkerboard texture that sets the
+# roughness code of its footprint. Every cell farther than 12 from all patches is void, so apart from the
+# patches only the textured cells between patches of one row or column are safe, and those score above
+# the patches around them.
+SITE_RULES = model.Settings(
+    list_depth=model.LIST_DEPTH, spacing=27, weight_slope=1, weight_deviation=1, weight_roughness=1,
+    slope_threshold=(2366 * 20, 2366 * 40, 2366 * 80), deviation_threshold=(300, 1000, 5000),
+    roughness_threshold=tuple(168 * (120 + 40 * j) for j in range(7)),
+)
+PATCH_DEVIATION = (0, 600, 2500, 8000)
+PATCH_REACH = 12
+
+
+def patch_terrain(patches, seed):
+    """patches: (strip, row, strip column, code, deviation level); the cell scores code + level."""
+    terrain = Terrain(seed, base=20000.0)
+    rows, columns = terrain.rows.astype(int), terrain.columns.astype(int)
+    clear = np.zeros(terrain.height.shape, dtype=bool)
+    amplitude = np.zeros(terrain.height.shape)
+    for strip, row, column, code, _ in patches:
+        area = (abs(rows - row) <= PATCH_REACH) & (abs(columns - strip_column(strip, column)) <= PATCH_REACH)
+        assert (amplitude[area & clear] == 100 + 40 * code).all(), (strip, row, column)
+        clear |= area
+        amplitude[area] = 100 + 40 * code
+    texture = np.where((rows + columns) % 2 == 0, 1, -1) * amplitude
+    for strip, row, column, _, _ in patches:
+        texture[row, strip_column(strip, column)] = 0
+    terrain.height += texture
+    terrain.void = ~clear
+
+    # Level each patch cell to a deviation well inside the range of its level.
+    for _ in range(4):
+        lanes = terrain.lanes()
+        results = {}
+        for strip, row, column, _, deviation_level in patches:
+            if strip not in results:
+                results[strip] = model.score_strip(lanes[strip], lanes[strip] != model.VOID, SITE_RULES)
+            error = PATCH_DEVIATION[deviation_level] - results[strip]["deviation"][row, column]
+            terrain.height[row, strip_column(strip, column)] += error / 168.0
+    return terrain
+
+
+def strip_sites(patches, strip):
+    """Expected candidates of one strip, as the model lists them."""
+    return sorted((code + level, row, column - model.APRON)
+                  for s, row, column, code, level in patches if s == strip)
+
+
+def list_patches(strip, order):
+    """Isolated patches in one strip: order gives (row, strip column, score) in arrival order."""
+    return [(strip, row, column, score - min(score, 3), min(score, 3)) for row, column, score in order]
+
+
+# Arrival order of the strip 0 frame: nine entries of rising score, then a candidate better than all of
+# them. It goes to the head of the full list, so entry 2 moves back and entry 7 moves into the last place.
+LIST_SHIFT = [(30, 20, 2), (30, 47, 3), (30, 74, 4), (30, 101, 5), (30, 128, 6),
+              (57, 20, 7), (57, 47, 8), (57, 74, 9), (57, 101, 10), (84, 20, 1)]
+
+# Arrival order of the strip 2 frame, with spacing 27 and every other pair at least 27 apart: a full list,
+# then a candidate of score 9 near only the last entry (score 10), which it supersedes and replaces, then a
+# candidate of score 4 near only the entry of score 5 in place 3 of the full list.
+LIST_MARKS = [(30, 20, 2), (30, 47, 3), (30, 74, 4), (30, 101, 6), (30, 128, 7),
+              (57, 20, 8), (57, 47, 9), (57, 101, 10), (57, 128, 5), (83, 75, 9), (83, 128, 4)]
+
+
+def minimum_chains(strip, row, code, offsets):
+    """Chains that leave a cell one above the lowest score of its 7 x 7 neighbourhood, held by one cell.
+
+    Each chain is a cell c, a neighbour n one lower at column offset d (one row below for d = 0) and the
+    chain's minimum m one lower again, 3 further out and 4 to 6 from c. Only m is a candidate, and c would
+    be one if n were read as larger. Returns the patches and each chain's (strip, row, column) of c."""
+    patches, cells = [], []
+    for i, offset in enumerate(offsets):
+        r = row + 30 * (i // 2)
+        c = 40 + 60 * (i % 2)
+        if offset == 0:
+            patches += [(strip, r + 4, c, code, 0), (strip, r + 1, c, code, 1)]
+        else:
+            patches += [(strip, r, c + offset + (3 if offset > 0 else -3), code, 0), (strip, r, c + offset, code, 1)]
+        patches.append((strip, r, c, code, 2))
+        cells.append((strip, r, c))
+    return patches, cells
+
+
+def case_site_rules():
+    shift = list_patches(0, LIST_SHIFT)
+    marks = list_patches(2, LIST_MARKS)
+    chains, chain_cells = minimum_chains(2, 150, 3, (-3, -2, -1, 1, 2, 3, 0))
+    extra, extra_cells = minimum_chains(0, 150, 0, (-1,))
+    chains += extra
+    chain_cells += extra_cells
+    close_range = dataclasses.replace(SITE_RULES, spacing=4)
+
+    stimulus = Source()
+    begin(stimulus)
+    stimulus.frame(model.encode_packet(SITE_RULES), patch_terrain(shift, 111).lanes())
+    stimulus.gap_to_next()
+    stimulus.frame(model.encode_packet(SITE_RULES), patch_terrain(marks, 112).lanes())
+    stimulus.gap_to_next()
+    stimulus.frame(model.encode_packet(close_range), patch_terrain(chains, 113).lanes())
+    finish(stimulus)
+
+    def check(engine):
+        minima = [patch for patch in chains if patch[4] == 0]
+        for number, (frame, patches) in enumerate(zip(engine.frames, (shift, marks, minima))):
+            expect_status(frame, count=len(frame.sites), frame_count=number + 1)
+            for strip in range(model.STRIPS):
+                found = model.candidates(frame.scoring[strip]["score"])
+                assert sorted(found) == strip_sites(patches, strip), (number, strip, found)
+        one, two, three = engine.frames
+
+        # Strip 0: the list is full and rising when the best candidate arrives.
+        arrivals = [(score, row, column - model.APRON) for row, column, score in LIST_SHIFT]
+        before = model.strip_list(arrivals[:-1], SITE_RULES.spacing)
+        assert [entry.score for entry in before] == list(range(2, 11))
+        assert one.sites == [arrivals[-1]] + arrivals[:8], one.sites
+
+        # Strip 2: each late candidate is near exactly one entry of the full list, which scores above it
+        # while the entry ahead of that one does not.
+        arrivals = [(score, row, column - model.APRON) for row, column, score in LIST_MARKS]
+        for count, place in ((9, 8), (10, 3)):
+            entries = model.strip_list(arrivals[:count], SITE_RULES.spacing)
+            score, row, column = arrivals[count]
+            close = [model.near(entry.row, entry.column, row, column, SITE_RULES.spacing) for entry in entries]
+            assert len(entries) == model.LIST_DEPTH and close.index(True) == place and sum(close) == 1
+            assert entries[place].score > score and entries[place - 1].score <= score
+        assert [entry.superseded for entry in two.strip_entries[2]] == [False] * model.LIST_DEPTH
+        replaced = (9, 83, 2 * model.TILE_COLUMNS + 75 - model.APRON)
+        assert len(two.sites) == model.LIST_DEPTH and replaced in two.sites
+
+        # Chains: each cell c would reach the final list if it were taken as a candidate.
+        assert len(three.sites) == len(chain_cells) == model.LIST_DEPTH - 1
+        for strip, row, column in chain_cells:
+            score = int(three.scoring[strip]["score"][row, column])
+            around = three.scoring[strip]["score"][row - 3:row + 4, column - 3:column + 4]
+            assert (around < score).sum() == 1 and around.min() == score - 1, (strip, row, column)
+            wrong = (score, row, column - model.APRON)
+            readouts = []
+            for k in range(model.STRIPS):
+                listed = model.candidates(three.scoring[k]["score"]) + ([wrong] if k == strip else [])
+                listed.sort(key=lambda site: (site[1], site[2]))
+                readouts.append(model.strip_readout(model.strip_list(listed, close_range.spacing)))
+            sites = model.merge(readouts, model.LIST_DEPTH, close_range.spacing)
+            assert (score, row, model.TILE_COLUMNS * strip + column - model.APRON) in sites, (strip, row, column)
+    return stimulus, check
+
+
 CASE_LIST = {
     "workload": case_workload,
     "partial_delay": case_partial_delay,
@@ -728,6 +877,7 @@ CASE_LIST = {
     "list_limits": case_list_limits,
     "superseded": case_superseded,
     "empty_list": case_empty_list,
+    "site_rules": case_site_rules,
 }
 
 

@@ -75,15 +75,18 @@ foreach {name orientation row} $expected {
 }
 
 # Keep-outs
-# Every macro has a hard placement blockage 20 um beyond each side, and no standard cell lies inside one.
+# Every macro has a hard placement blockage reaching 20 um beyond each side, or to the core's edge.
 foreach inst $macros {
   set box [$inst getBBox]
+  set need_x0 [expr {max([$box xMin] - 20 * $dbu, [$core xMin])}]
+  set need_y0 [expr {max([$box yMin] - 20 * $dbu, [$core yMin])}]
+  set need_x1 [expr {min([$box xMax] + 20 * $dbu, [$core xMax])}]
+  set need_y1 [expr {min([$box yMax] + 20 * $dbu, [$core yMax])}]
   set covered 0
   foreach blockage [$block getBlockages] {
     set area [$blockage getBBox]
-    if {![$blockage isSoft] &&
-        [$area xMin] <= [$box xMin] - 20 * $dbu && [$area yMin] <= [$box yMin] - 20 * $dbu &&
-        [$area xMax] >= [$box xMax] + 20 * $dbu && [$area yMax] >= [$box yMax] + 20 * $dbu} {
+    if {![$blockage isSoft] && [$area xMin] <= $need_x0 && [$area yMin] <= $need_y0 &&
+        [$area xMax] >= $need_x1 && [$area yMax] >= $need_y1} {
       set covered 1
     }
   }

@@ -8,7 +8,6 @@ export NUM_CORES = 4
 PROJECT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 LIBRARY := $(PROJECT)/build/library
 SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-STRIP_VIEWS := $(PROJECT)/build/hazard_strip/views
 
 ifeq ($(wildcard $(LIBRARY)/dont_use.txt),)
   $(error no approved library in $(LIBRARY): run make library first)
@@ -31,18 +30,9 @@ MACRO_FAST = $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_fast_1p32V_m55C.lib)
 MACRO_TYP = $(foreach macro,$(MACROS),$(SRAM)/lib/$(macro)_typ_1p20V_25C.lib)
 
 # Hardened strip
-# The strip is read as a macro from its abstract. Until that exists it is a black box, which gives
-# the same netlist but no views for the later stages.
-ifneq ($(wildcard $(STRIP_VIEWS)/hazard_strip.lef),)
-  export ADDITIONAL_LEFS += $(STRIP_VIEWS)/hazard_strip.lef
-  export ADDITIONAL_GDS += $(PROJECT)/build/hazard_strip/final.gds
-  export ADDITIONAL_LIBS += $(STRIP_VIEWS)/hazard_strip_slow.lib
-  MACRO_SLOW += $(STRIP_VIEWS)/hazard_strip_slow.lib
-  MACRO_FAST += $(STRIP_VIEWS)/hazard_strip_fast.lib
-  MACRO_TYP += $(STRIP_VIEWS)/hazard_strip_typ.lib
-else
-  export SYNTH_BLACKBOXES = hazard_strip
-endif
+# Synthesis keeps the strip a black box, which gives the same netlist as its views would; the project's
+# own stages read the strip's abstract and timing views after that.
+export SYNTH_BLACKBOXES = hazard_strip
 export SYNTH_CANONICALIZE_TCL = $(PROJECT)/flow/hazard_engine/strip_parameters.tcl
 
 # Approved library

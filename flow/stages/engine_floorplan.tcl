@@ -73,6 +73,7 @@ set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_enable test_mode sca
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
 
 # Scan flip-flops before the grid
+set scan_exclude {u_reset_synchronizer/*}
 source $stages/scan_replace.tcl
 
 report_design_area

@@ -30,4 +30,6 @@ set chain_heads $head_nets
 set entry_x 0.0
 source $stages/scan_stitch.tcl
 
+# rst_n is asynchronous and bounded by set_max_delay in the SDC.
+set asynchronous_inputs {rst_n}
 source $stages/place_repair.tcl

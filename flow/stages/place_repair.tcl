@@ -3,11 +3,31 @@
 # Constraint checks
 # Any unconstrained endpoint, unclocked register, port without a delay or loop stops the flow here.
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -no_input_delay -no_output_delay -loops -generated_clocks > $out/3_check_setup.rpt
+# Inputs that the SDC bounds by set_max_delay, being asynchronous, are named in asynchronous_inputs and
+# may lack an input delay; any other finding stops the flow.
+if {![info exists asynchronous_inputs]} {
+  set asynchronous_inputs {}
+}
 set report [open $out/3_check_setup.rpt]
-set findings [string trim [read $report]]
+set findings {}
+set section {}
+foreach line [split [read $report] "\n"] {
+  if {[string match "Warning:*" $line]} {
+    set section $line
+    continue
+  }
+  set item [string trim $line]
+  if {$item eq ""} {
+    continue
+  }
+  if {[string match "*missing set_input_delay*" $section] && $item in $asynchronous_inputs} {
+    continue
+  }
+  lappend findings "$section $item"
+}
 close $report
-if {$findings ne ""} {
-  puts $findings
+if {[llength $findings] > 0} {
+  puts [join $findings "\n"]
   error "check_setup: the constraints leave paths open"
 }
 

@@ -74,13 +74,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 
   # Output buffer in place of the RTL's tie
-  # The RTL drives every scan_out bit from one tie, so the port leaves that net for one of its own.
+  # The RTL drives every scan_out bit from one constant net, which may carry a port's name and other
+  # loads, so the port leaves it for a net of its own.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   $out_port disconnect
-  set scan_out [$block findNet "scan_out\[$chain\]"]
-  if {$scan_out eq "NULL"} {
-    set scan_out [odb::dbNet_create $block "scan_out\[$chain\]"]
-  }
+  set scan_out [odb::dbNet_create $block "scan_chain${chain}_out"]
   $out_port connect $scan_out
   set exit_buffer [odb::dbInst_create $block $buffer_master "scan_chain${chain}_out_buffer"]
   [$exit_buffer findITerm A] connect $previous

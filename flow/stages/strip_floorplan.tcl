@@ -73,8 +73,6 @@ set core_top [expr {[$core yMax] / double($dbu)}]
 set core_bottom [expr {[$core yMin] / double($dbu)}]
 set north_row {u_elev u_rough}
 set south_row {u_colsum0 u_colsum1 u_score}
-set macro_edges {}
-
 set x $core_left
 foreach name $north_row {
   set inst [$block findInst $name/u_macro]
@@ -83,7 +81,6 @@ foreach name $north_row {
   set height [expr {[$master getHeight] / 1e3}]
   set y [expr {$core_top - $height}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
-  dict set macro_edges $name [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
   set x [expr {$x + $width + $gap}]
 }
 
@@ -94,7 +91,6 @@ foreach name $south_row {
   set width [expr {[$master getWidth] / 1e3}]
   set height [expr {[$master getHeight] / 1e3}]
   place_macro -macro_name [$inst getName] -location [list $x $core_bottom] -orientation MX
-  dict set macro_edges $name [list $x $core_bottom [expr {$x + $width}] [expr {$core_bottom + $height}]]
   set x [expr {$x + $width + $gap}]
 }
 
@@ -105,13 +101,18 @@ foreach inst [$block getInsts] {
 }
 
 # Halos
-# Hard placement blockages around each macro keep cells off the pin edge and out of the gaps, which
-# stay free for routing and the clock and scan paths.
-foreach {name box} $macro_edges {
-  lassign $box x0 y0 x1 y1
-  odb::dbBlockage_create $block \
-    [expr {int(($x0 - $halo) * $dbu)}] [expr {int(($y0 - $halo) * $dbu)}] \
-    [expr {int(($x1 + $halo) * $dbu)}] [expr {int(($y1 + $halo) * $dbu)}]
+# Hard placement blockages reach 20 um beyond each placed macro, inside the core, and keep cells off the
+# pin edge and out of the gaps, which stay free for routing and the clock and scan paths.
+set macro_edges {}
+foreach name [concat $north_row $south_row] {
+  set box [[$block findInst $name/u_macro] getBBox]
+  set x0 [expr {max([$box xMin] - $halo * $dbu, [$core xMin])}]
+  set y0 [expr {max([$box yMin] - $halo * $dbu, [$core yMin])}]
+  set x1 [expr {min([$box xMax] + $halo * $dbu, [$core xMax])}]
+  set y1 [expr {min([$box yMax] + $halo * $dbu, [$core yMax])}]
+  odb::dbBlockage_create $block [expr {int($x0)}] [expr {int($y0)}] [expr {int($x1)}] [expr {int($y1)}]
+  dict set macro_edges $name [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
 # Logic band between the rows

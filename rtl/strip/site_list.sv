@@ -72,6 +72,14 @@ module site_list #(
     end
   end
 
+  // Spacing copy
+  // cfg_spacing is held for the whole frame, so a local copy takes the port's arrival out of the bounds.
+  logic [5:0] spacing;
+
+  always_ff @(posedge clk) begin
+    spacing <= cfg_spacing;
+  end
+
   // Neighbourhood bounds
   // An entry is near when its row is at least row_low and its column lies from col_low to col_limit - 1.
   // Entries always arrived earlier in raster order, so their row never exceeds the candidate's and the row
@@ -83,9 +91,9 @@ module site_list #(
   logic [6:0] col_low;
   logic [6:0] col_limit;
 
-  assign row_low_sum = {1'b0, flag_row} + 10'd1 - {4'd0, cfg_spacing};
-  assign col_low_sum = {1'b0, flag_col} + 8'd1 - {2'd0, cfg_spacing};
-  assign col_limit_sum = {1'b0, flag_col} + {2'd0, cfg_spacing};
+  assign row_low_sum = {1'b0, flag_row} + 10'd1 - {4'd0, spacing};
+  assign col_low_sum = {1'b0, flag_col} + 8'd1 - {2'd0, spacing};
+  assign col_limit_sum = {1'b0, flag_col} + {2'd0, spacing};
   assign row_low = row_low_sum[9] ? 9'd0 : row_low_sum[8:0];
   assign col_low = col_low_sum[7] ? 7'd0 : col_low_sum[6:0];
   assign col_limit = col_limit_sum[7] ? 7'd127 : col_limit_sum[6:0];
