@@ -147,7 +147,7 @@ early: place-strip synth-top
 
 # Continuous integration, the README's test command
 .PHONY: ci
-ci: library check-cells-fails check-log-fails model-test function check-cells place-strip check-floorplan check-floorplan-fails early
+ci: library check-cells-fails check-log-fails model-test function check-cells place-strip check-cells-placed check-floorplan check-floorplan-fails early
 
 # Strip views for the engine, one session a corner
 # Until the strip is routed, the views come from its placed database with estimated wires.
@@ -189,3 +189,8 @@ images:
 	    openroad -exit -no_init flow/report/dump_boxes.tcl > $(ENGINE_PNR)/boxes.log 2>&1; \
 	  $$PYTHON_EXE flow/report/layout_image.py $(ENGINE_PNR)/boxes.txt doc/images/hazard_engine_place.png 800; \
 	fi
+
+# Cell-list check on the placed databases, repair buffers and scan cells included
+.PHONY: check-cells-placed
+check-cells-placed: place-strip
+	$(PYTHON) flow/library/check_cells.py $(STRIP_PNR)/3_place.odb $(wildcard $(ENGINE_PNR)/3_place.odb)

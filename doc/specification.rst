@@ -83,7 +83,8 @@ raster order.
 Strip list
 ~~~~~~~~~~
 
-Each strip keeps a list of LIST_DEPTH entries, empty at the start of each frame. An entry holds score, row,
+Each strip keeps a list of LIST_DEPTH entries (9, from the first synthesis; the plan allows 8 to 24), empty at
+the start of each frame. An entry holds score, row,
 tile column and a superseded mark, and the list is sorted by score, with equal scores in arrival order. Two
 cells are near when their Chebyshev distance max(\|dr\|, \|dc\|) is below ``spacing``; spacing 0 makes nothing
 near. The active entries are those not superseded. For each candidate x with score s:
@@ -121,8 +122,10 @@ read that copy, so the next packet cannot change a frame in flight.
 
 A cell's score needs samples 12 rows and 12 columns ahead of it, so its latency is 12 x 156 + 12 = 1,884
 cycles plus the pipeline depth. The list is final once the minimum filter has passed row 497, about 9 rows and
-30 cycles after the last sample. The merge takes at most 4 x LIST_DEPTH heads at two cycles each, well before
-the last score beat, which leaves about 12 rows after the last sample.
+30 cycles after the last sample. The merge takes at most 4 x LIST_DEPTH heads at five cycles each, since
+each pop travels the lane pipeline out to the strip and its next head travels back. At LIST_DEPTH 9 that is 180
+cycles, well before the last score beat, which leaves about 12 rows after the last sample. LIST_DEPTH 24 would
+not fit: its 480 cycles run past the last score beat, so the top would need to buffer the strips' lists.
 
 Strip pipeline
 --------------
@@ -300,7 +303,7 @@ site-list insertion      score and spacing compares against every entry, then se
                          cycle, within about 6 ns at the slow corner without four-input gates
 hold repair              below 10% of cell area per level; macro inputs covered by the 1.0 ns advance, checked
                          against the Liberty hold tables at both corners; scan chains by leaf order
-cells                    strip 16,000 each, top 9,000; LIST_DEPTH set after the first synthesis
+cells                    strip 16,000 each, top 9,000; LIST_DEPTH 9 set from the first synthesis
 IR drop                  3% in total, of which the strip takes 2.0% and the top 1.0%
 throughput               8 + 78,624 + 2,400 = 81,032 cycles, 0.687 ms per frame at the minimum gap
 latency                  1,884 cycles plus the pipeline depth, against 15 x 156 + 40 = 2,380

@@ -1,0 +1,46 @@
+Runs
+====
+
+Every run that decided something, in order. Setup slack is at the slow corner with 5% OCV and 0.25 ns of
+uncertainty; before the clock tree, hold is with ideal clocks and only indicative. Placement runs read
+placement parasitics. No run has reached global routing, so overflow and DRC counts do not exist yet. Areas are
+standard-cell area without the macros unless marked.
+
+===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
+Run   Level        Stage            Commit   WNS (ns)       TNS (ns)  Hold     Overflow DRC    Area (um2)    Record
+===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
+S1    strip        synthesis, D=16  c1845e2  .              .         .        .        .      293,929       list_depth
+B1    engine       bench, 11 runs   c1845e2  .              .         .        .        .      .             .
+M1    engine       mutants          c1845e2  .              .         .        .        .      .             mutants
+P1    strip        placement, flow  c1845e2  +0.22          0.00      -0.64    .        .      359,296       placement
+S2    strip        synthesis, D=11  fa04725^ .              .         .        .        .      278,822       list_depth
+P2    strip        placement, flow  fa04725^ +0.02          0.00      -0.65    .        .      .             placement
+S3    strip        synthesis, D=10  scratch  .              .         .        .        .      275,682       list_depth
+S4    strip        synthesis, D=9   fa04725  .              .         .        .        .      272,367       list_depth
+B2    engine       bench, 11 runs   fa04725  .              .         .        .        .      .             .
+P3    strip        placement, flow  fa04725  +0.17          0.00      -0.65    .        .      332,802       placement
+M2    engine       mutants          fa04725  .              .         .        .        .      .             mutants
+E1    engine       placement, flow  fa04725  stopped        .         .        .        .      .             placement
+P4    strip        placement, flow  8c81c0c^ +0.26          0.00      -0.65    .        .      333,078       placement
+E2    engine       placement, flow  8c81c0c^ -1.28 (-0.14)  -25.64    +0.05    .        .      .             placement
+S5    both         synthesis, D=9   8c81c0c  .              .         .        .        .      272,802 (s)   list_depth
+                                                                                                160,982 (e)
+B3    engine       bench, 12 runs   8c81c0c  .              .         .        .        .      .             .
+M3    engine       mutants          8c81c0c  .              .         .        .        .      .             mutants
+P5    strip        placement, func  8c81c0c  +0.67          0.00      -0.63    .        .      329,041       placement
+E3    engine       placement, func  8c81c0c  +0.28          0.00      +0.05    .        .      .             placement
+===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
+
+Figures of the other runs:
+
+- S1: 17,675 cells without synthesis buffers, 3,474 flip-flops. S2: 16,468. S3: 16,223. S4: 15,939. S5: strip
+  15,950 cells and 3,312 flip-flops, engine 7,427 cells and 2,447 flip-flops.
+- B1 to B3: every run passed; latency 1,912 cycles for every cell, frame period 81,032 cycles.
+- M1: 24 of 30 over all modules, 16 of 20 in control logic. M2: 23 of 30, 16 of 20. M3: 26 of 30 (86.7%,
+  at least 85% needed) and 18 of 20 (90%, at least 70% needed).
+- P5 core 2,231.04 x 744.66 um, utilization 52.4% after repair, 28 of 28 floorplan and scan targets met.
+  E3 outline 2,452.80 x 3,391.92 um, 60.48 um channels.
+- E2's figure in brackets is the func-mode slack of the same database.
+
+A commit marked ``^`` is the working tree before that commit; ``scratch`` is a copy of the tree with only
+LIST_DEPTH changed.

@@ -20,20 +20,20 @@ that gave them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | strip WNS +0.17 ns placed, engine see runs | P5, E2 |
+| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | placed, func mode: strip WNS +0.67 ns, engine +0.28 ns, TNS 0 | P5, E3 |
 | hold at the fast corner, 50 ps uncertainty | met | open: no clock tree yet | |
-| scan shift | 25 MHz, own mode | `shift` mode at 40 ns; 8 chains stitched in the strip | P5 |
-| input delay, west stream | 3.4 ns | in the SDC; engine placed timing | E2 |
-| output delay, east stream | 4.2 ns | in the SDC; engine placed timing | E2 |
+| scan shift | 25 MHz, own mode | `shift` mode at 40 ns; 8 chains stitched at both levels, not simulated yet | P5, E3 |
+| input delay, west stream | 3.4 ns | in the SDC, met at placement | E3 |
+| output delay, east stream | 4.2 ns | in the SDC, met at placement with ideal clocks | E3 |
 | latency, sample to score | at most 2,380 cycles, constant | 1,912 cycles, the same for every cell | B3 |
 | frame period at the minimum gap | about 0.7 ms (82,600 cycles at most) | 81,032 cycles, 0.686 ms | B3 |
-| approved cells only | every netlist | synthesized netlists of both levels pass | S4 |
+| approved cells only | every netlist | synthesized and placed netlists of both levels pass | S5, P5, E3 |
 | hold-fixing cells | under 10% of cell area per level | open: no hold repair yet | |
-| strip outline | 3:1 at 52% | 2,231 x 745 um core, 52.7% after placement | P5 |
+| strip outline | 3:1 at 52% | 2,231 x 745 um core, 52.4% after placement | P5 |
 | strip layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5; rails Metal1, straps Metal5 over the macros and TopMetal1 | P5 |
-| engine floorplan | strips north to south, channels at most 120 um | 60 um channels, 2,453 x 3,392 um | E2 |
+| engine floorplan | strips north to south, channels at most 120 um | 60 um channels, 2,453 x 3,392 um | E3 |
 | static IR drop | 3% per rail (strip 2.0%, engine 1.0%) | open: not analysed yet | |
-| cells | strip 16,000, engine 9,000 | strip 15,939, engine 7,427, without synthesis buffers | S4 |
+| cells | strip 16,000, engine 9,000 | strip 15,950 (LIST_DEPTH 9), engine 7,427, without synthesis buffers | S5 |
 
 ## Open items
 
@@ -43,7 +43,8 @@ that gave them.
   crossings, power, IR drop, DRC and LVS are therefore unmeasured.
 - The project's own scripts for flat timing across the hierarchy, the scan shift simulation through every chain,
   the four-state simulation, the hold-cell share and the macro-pin hold check are not written yet.
-- Mutants: see [runs/runs.rst](runs/runs.rst) for the latest figures.
+- Mutants pass (26 of 30 and 18 of 20, run M3); the six survivors cannot be seen at any port
+  ([runs/mutants.rst](runs/mutants.rst)).
 - The CI run takes longer than the 20 minutes aimed at, mostly for the strip's synthesis and placement.
 
 ## Tools
