@@ -84,7 +84,7 @@ define stage
 	else \
 	  rm -f $(1)/$(2).sha256; \
 	  echo "$(2): running $(3)"; \
-	  env STAGE_OUT=$(CURDIR)/$(1) THREADS=$(THREADS) $(5) openroad -exit -no_init -threads $(THREADS) $(3) \
+	  env STAGE_OUT=$(CURDIR)/$(1) THREADS=$(THREADS) $(5) openroad -exit -no_init $(3) \
 	    > $(1)/$(2).log 2>&1 || { tail -20 $(1)/$(2).log; exit 1; }; \
 	  $(PYTHON) flow/checks/check_log.py $(1)/$(2).log; \
 	  echo "$$hash" > $(1)/$(2).sha256; \
@@ -151,12 +151,13 @@ ci: library check-cells-fails check-log-fails model-test function check-cells pl
 
 # Strip views for the engine, one session a corner
 # Until the strip is routed, the views come from its placed database with estimated wires.
-STRIP_VIEW_ODB ?= $(STRIP_PNR)/3_place.odb
+STRIP_VIEW_ODB ?= $(STRIP_PNR)/5_route.odb
+STRIP_VIEW_ENV := VIEW_TREE=1 VIEW_EXTRACT=1
 .PHONY: views-strip
-views-strip: place-strip
-	$(call stage,$(STRIP_PNR),4_views_slow,$(STAGES)/strip_views.tcl,$(STRIP_VIEW_ODB) flow/constraints/hazard_strip.sdc,$(STRIP_ENV) SIGNOFF_MODE=flow VIEW_CORNER=slow VIEW_ODB=$(CURDIR)/$(STRIP_VIEW_ODB))
-	$(call stage,$(STRIP_PNR),4_views_fast,$(STAGES)/strip_views.tcl,$(STRIP_VIEW_ODB) flow/constraints/hazard_strip.sdc,$(STRIP_ENV) SIGNOFF_MODE=flow VIEW_CORNER=fast VIEW_ODB=$(CURDIR)/$(STRIP_VIEW_ODB))
-	$(call stage,$(STRIP_PNR),4_views_typ,$(STAGES)/strip_views.tcl,$(STRIP_VIEW_ODB) flow/constraints/hazard_strip.sdc,$(STRIP_ENV) SIGNOFF_MODE=flow VIEW_CORNER=typ VIEW_ODB=$(CURDIR)/$(STRIP_VIEW_ODB))
+views-strip: route-strip
+	$(call stage,$(STRIP_PNR),4_views_slow,$(STAGES)/strip_views.tcl,$(STRIP_VIEW_ODB) flow/constraints/hazard_strip.sdc,$(STRIP_ENV) SIGNOFF_MODE=flow $(STRIP_VIEW_ENV) VIEW_CORNER=slow VIEW_ODB=$(CURDIR)/$(STRIP_VIEW_ODB))
+	$(call stage,$(STRIP_PNR),4_views_fast,$(STAGES)/strip_views.tcl,$(STRIP_VIEW_ODB) flow/constraints/hazard_strip.sdc,$(STRIP_ENV) SIGNOFF_MODE=flow $(STRIP_VIEW_ENV) VIEW_CORNER=fast VIEW_ODB=$(CURDIR)/$(STRIP_VIEW_ODB))
+	$(call stage,$(STRIP_PNR),4_views_typ,$(STAGES)/strip_views.tcl,$(STRIP_VIEW_ODB) flow/constraints/hazard_strip.sdc,$(STRIP_ENV) SIGNOFF_MODE=flow $(STRIP_VIEW_ENV) VIEW_CORNER=typ VIEW_ODB=$(CURDIR)/$(STRIP_VIEW_ODB))
 	@mkdir -p build/hazard_strip/views
 	cp $(STRIP_PNR)/views/* build/hazard_strip/views/
 
@@ -194,3 +195,58 @@ images:
 .PHONY: check-cells-placed
 check-cells-placed: place-strip
 	$(PYTHON) flow/library/check_cells.py $(STRIP_PNR)/3_place.odb $(wildcard $(ENGINE_PNR)/3_place.odb)
+
+# Clock trees
+.PHONY: cts-strip
+cts-strip: place-strip
+	$(call stage,$(STRIP_PNR),4_cts,$(STAGES)/cts.tcl,$(STRIP_PNR)/3_place.odb flow/constraints/hazard_strip.sdc,$(STRIP_ENV))
+
+# Routing
+.PHONY: route-strip
+route-strip: cts-strip
+	$(call stage,$(STRIP_PNR),5_route,$(STAGES)/route.tcl,$(STRIP_PNR)/4_cts.odb flow/constraints/hazard_strip.sdc,$(STRIP_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5)
+
+# Layout stream
+# KLayout merges the routed DEF with the kit's cell and memory layouts. The .lyt's LEF paths count from
+# the DEF's folder, so it is generated there.
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACRO_NAMES := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(foreach macro,$(MACRO_NAMES),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACRO_NAMES),$(KIT)/sg13g2_sram/gds/$(macro).gds)
+
+# $(1) level folder, $(2) design, $(3) extra LEFs, $(4) extra GDS
+define stream
+	$$PYTHON_EXE $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	  --output $(1)/pnr/klayout.lyt --lef-files $(KIT_LEFS) $(3) --reference-dir $(CURDIR)/$(1)/pnr \
+	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
+	cd $(1)/pnr && klayout -zz -rd design_name=$(2) -rd in_def=5_route.def -rd in_files="$(KIT_GDS) $(4)" \
+	  -rd seal_file="" -rd out_file=$(CURDIR)/$(1)/final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > stream.log 2>&1 || { tail -20 stream.log; exit 1; }
+	cp $(1)/pnr/5_route.odb $(1)/final.odb
+endef
+
+.PHONY: gds-strip
+gds-strip: route-strip
+	$(call stream,build/hazard_strip,hazard_strip,,)
+
+# Engine clock tree, routing and stream
+.PHONY: cts-engine route-engine gds-engine
+cts-engine: place-engine
+	$(call stage,$(ENGINE_PNR),4_cts,$(STAGES)/cts.tcl,$(ENGINE_PNR)/3_place.odb flow/constraints/hazard_engine.sdc,$(ENGINE_ENV))
+
+route-engine: cts-engine
+	$(call stage,$(ENGINE_PNR),5_route,$(STAGES)/route.tcl,$(ENGINE_PNR)/4_cts.odb flow/constraints/hazard_engine.sdc,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5)
+
+gds-engine: route-engine gds-strip
+	$(call stream,build/hazard_engine,hazard_engine,$(CURDIR)/$(STRIP_VIEWS)/hazard_strip.lef,$(CURDIR)/build/hazard_strip/final.gds)
+
+# Sign-off of both levels, strip first
+.PHONY: signoff-strip signoff-engine signoff
+signoff-strip: gds-strip
+	signoff run signoff/hazard_strip.toml
+
+signoff-engine: gds-engine
+	signoff run signoff/hazard_engine.toml
+
+signoff: signoff-strip signoff-engine

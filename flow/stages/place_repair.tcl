@@ -31,9 +31,19 @@ if {[llength $findings] > 0} {
   error "check_setup: the constraints leave paths open"
 }
 
-# Electrical and timing repair on placement parasitics
+# Electrical repair with the scan controls free
+# In func the case analysis holds scan_enable and test_mode constant and repair would leave their nets
+# unbuffered, so slew, load and fanout are repaired with both free, as shift drives them.
+set ::SIGNOFF_MODE flow
+unset_case_analysis [get_ports {scan_enable test_mode}]
+read_sdc $::env(SDC)
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
+
+# Setup repair in the functional mode
+set ::SIGNOFF_MODE func
+read_sdc $::env(SDC)
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 detailed_placement
 check_placement -verbose

@@ -17,8 +17,20 @@ foreach macro $macros {
 read_db $::env(VIEW_ODB)
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set ::env(TIMING_VIEW) 1
+set ::clock_tree_built [expr {[info exists ::env(VIEW_TREE)] && $::env(VIEW_TREE)}]
 read_sdc $::env(SDC)
-estimate_parasitics -placement
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Parasitics
+# A routed database is extracted with the platform's rules; a placed one is estimated.
+if {[info exists ::env(VIEW_EXTRACT)] && $::env(VIEW_EXTRACT)} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
 
 file mkdir $out/views
 write_timing_model -library_name hazard_strip_$corner -cell_name hazard_strip $out/views/hazard_strip_$corner.lib

@@ -1,0 +1,57 @@
+# Global route, antenna repair, fill and detailed route, shared by both levels
+
+set stages [file dirname [info script]]
+set out $::env(STAGE_OUT)
+source $stages/load.tcl
+if {[info exists ::env(STRIP_LIB_SLOW)]} {
+  foreach corner {slow fast} {
+    read_liberty -corner $corner $::env(STRIP_LIB_[string toupper $corner])
+  }
+}
+read_db $out/4_cts.odb
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_thread_count $::env(THREADS)
+
+# Layers and capacity
+# Crowding Metal2 slows the detailed router most, so it keeps the largest reserve.
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+# Global route
+global_route -guide_file $out/5_route.guide -congestion_report_file $out/5_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+write_db $out/5_1_global_route.odb
+
+# Antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+check_antennas
+
+# Fill before detailed routing
+# Plain fill only: the decap cells break M1.b beside some cells.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# Detailed route
+detailed_route -output_drc $out/5_route_drc.rpt -bottom_routing_layer $::env(MIN_LAYER) \
+  -top_routing_layer $::env(MAX_LAYER) -save_guide_updates -verbose 1
+check_antennas
+write_db $out/5_route.odb
+
+# Reports on global-route parasitics of the routed nets
+estimate_parasitics -global_routing
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $out/5_route_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $out/5_route_hold.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_def $out/5_route.def
+write_verilog $out/5_route.v
