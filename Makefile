@@ -5,6 +5,9 @@ SHELL := bash
 PYTHON ?= python3
 NUM_CORES := 4
 
+# The project's own checks beside sign-off
+include flow/checks/checks.mk
+
 LIBRARY := build/library
 SRAM_VIEWS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_*.lib \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_*.lib \
@@ -151,10 +154,10 @@ ci: library check-cells-fails check-log-fails model-test function check-cells pl
 
 # Strip views for the engine, one session a corner
 # Until the strip is routed, the views come from its placed database with estimated wires.
-STRIP_VIEW_ODB ?= $(STRIP_PNR)/5_route.odb
+STRIP_VIEW_ODB ?= $(STRIP_PNR)/6_final.odb
 STRIP_VIEW_ENV := VIEW_TREE=1 VIEW_EXTRACT=1
 .PHONY: views-strip
-views-strip: route-strip
+views-strip: finish-strip
 	$(call stage,$(STRIP_PNR),4_views_slow,$(STAGES)/strip_views.tcl,$(STRIP_VIEW_ODB) flow/constraints/hazard_strip.sdc,$(STRIP_ENV) SIGNOFF_MODE=flow $(STRIP_VIEW_ENV) VIEW_CORNER=slow VIEW_ODB=$(CURDIR)/$(STRIP_VIEW_ODB))
 	$(call stage,$(STRIP_PNR),4_views_fast,$(STAGES)/strip_views.tcl,$(STRIP_VIEW_ODB) flow/constraints/hazard_strip.sdc,$(STRIP_ENV) SIGNOFF_MODE=flow $(STRIP_VIEW_ENV) VIEW_CORNER=fast VIEW_ODB=$(CURDIR)/$(STRIP_VIEW_ODB))
 	$(call stage,$(STRIP_PNR),4_views_typ,$(STAGES)/strip_views.tcl,$(STRIP_VIEW_ODB) flow/constraints/hazard_strip.sdc,$(STRIP_ENV) SIGNOFF_MODE=flow $(STRIP_VIEW_ENV) VIEW_CORNER=typ VIEW_ODB=$(CURDIR)/$(STRIP_VIEW_ODB))
@@ -215,38 +218,46 @@ KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/
   $(foreach macro,$(MACRO_NAMES),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACRO_NAMES),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
+# The kit's memory layouts carry a few cells with no shapes (RM_IHPSG13_*P_BITKIT_16x2_*), which the
+# merge would otherwise count as missing layouts.
 # $(1) level folder, $(2) design, $(3) extra LEFs, $(4) extra GDS
 define stream
 	$$PYTHON_EXE $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 	  --output $(1)/pnr/klayout.lyt --lef-files $(KIT_LEFS) $(3) --reference-dir $(CURDIR)/$(1)/pnr \
 	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-	cd $(1)/pnr && klayout -zz -rd design_name=$(2) -rd in_def=5_route.def -rd in_files="$(KIT_GDS) $(4)" \
+	cd $(1)/pnr && GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_.*' klayout -zz -rd design_name=$(2) -rd in_def=6_final.def -rd in_files="$(KIT_GDS) $(4)" \
 	  -rd seal_file="" -rd out_file=$(CURDIR)/$(1)/final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > stream.log 2>&1 || { tail -20 stream.log; exit 1; }
-	cp $(1)/pnr/5_route.odb $(1)/final.odb
+	cp $(1)/pnr/6_final.odb $(1)/final.odb
 endef
 
-.PHONY: gds-strip
-gds-strip: route-strip
+.PHONY: finish-strip gds-strip
+finish-strip: route-strip
+	$(call stage,$(STRIP_PNR),6_finish,$(STAGES)/finish.tcl,$(STRIP_PNR)/5_route.odb flow/constraints/hazard_strip.sdc,$(STRIP_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5)
+
+gds-strip: finish-strip
 	$(call stream,build/hazard_strip,hazard_strip,,)
 
 # Engine clock tree, routing and stream
-.PHONY: cts-engine route-engine gds-engine
+.PHONY: cts-engine route-engine finish-engine gds-engine
 cts-engine: place-engine
 	$(call stage,$(ENGINE_PNR),4_cts,$(STAGES)/cts.tcl,$(ENGINE_PNR)/3_place.odb flow/constraints/hazard_engine.sdc,$(ENGINE_ENV))
 
 route-engine: cts-engine
 	$(call stage,$(ENGINE_PNR),5_route,$(STAGES)/route.tcl,$(ENGINE_PNR)/4_cts.odb flow/constraints/hazard_engine.sdc,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5)
 
-gds-engine: route-engine gds-strip
+finish-engine: route-engine
+	$(call stage,$(ENGINE_PNR),6_finish,$(STAGES)/finish.tcl,$(ENGINE_PNR)/5_route.odb flow/constraints/hazard_engine.sdc,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5)
+
+gds-engine: finish-engine gds-strip
 	$(call stream,build/hazard_engine,hazard_engine,$(CURDIR)/$(STRIP_VIEWS)/hazard_strip.lef,$(CURDIR)/build/hazard_strip/final.gds)
 
 # Sign-off of both levels, strip first
 .PHONY: signoff-strip signoff-engine signoff
 signoff-strip: gds-strip
-	signoff run signoff/hazard_strip.toml
+	signoff run signoff/hazard_strip.toml --record
 
 signoff-engine: gds-engine
-	signoff run signoff/hazard_engine.toml
+	signoff run signoff/hazard_engine.toml --record
 
 signoff: signoff-strip signoff-engine

@@ -38,7 +38,7 @@
     "seconds": 40,
     "plusargs": ["+case=workload", "+case=partial_delay", "+case=height", "+case=plateau", "+case=settings",
                  "+case=errors", "+case=reset", "+case=bist", "+case=list_limits", "+case=superseded",
-                 "+case=empty_list"]
+                 "+case=empty_list", "+case=site_rules"]
   },
   "spec": "doc/specification.rst",
   "model": "model/hazard_model.py",

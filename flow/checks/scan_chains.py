@@ -47,6 +47,8 @@ class Parser:
 
     def take(self, expected=None):
         item = self.peek()
+        if item[0] == "end":
+            raise SyntaxError("netlist ends inside a statement")
         if expected is not None and item[1] != expected:
             raise SyntaxError(f"expected '{expected}', found '{item[1]}' at token {self.position}")
         self.position += 1
@@ -110,8 +112,11 @@ class Parser:
                 if self.take()[1] == "}":
                     return bits
         if kind == "constant":
-            digits = word.split("'")[1][1:].replace("_", "")
-            return [f"constant:{digit}" for digit in digits.rjust(int(word.split("'")[0]), digits[0])]
+            width, value = word.split("'")
+            base, digits = value[0].lower(), value[1:].replace("_", "")
+            if base != "b":
+                digits = format(int(digits, {"o": 8, "d": 10, "h": 16}[base]), "b")
+            return [f"constant:{digit}" for digit in digits.rjust(int(width), "0")[-int(width):]]
         if kind != "name":
             raise SyntaxError(f"unexpected '{word}' in an expression of {module.name}")
         if self.peek()[1] == "[":

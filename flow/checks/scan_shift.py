@@ -3,6 +3,7 @@
 import argparse
 import os
 import re
+import shutil
 import subprocess
 import sys
 
@@ -61,15 +62,27 @@ def main():
         return 1
 
     # Verilator build
+    # The build starts afresh, since Verilator skips an unchanged build and with it the warnings read below.
     objects = os.path.join(arguments.out, "obj")
+    shutil.rmtree(objects, ignore_errors=True)
     build = ["verilator", "--binary", "--timing", "-O1", "--x-assign", "unique", "--x-initial", "unique",
-             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "--top-module", "scan_shift_tb",
+             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wwarn-MULTIDRIVEN", "--top-module", "scan_shift_tb",
              "-j", str(arguments.threads), "--build-jobs", str(arguments.threads), "--Mdir", objects,
              "-o", "scan_shift", cells, memories, os.path.join(HERE, "clock_gate_models.v"),
              arguments.strip, arguments.engine, os.path.join(HERE, "scan_shift_tb.sv")]
-    if run(build, os.path.join(arguments.out, "build.log"), 1800) != 0:
-        print(f"scan_shift: FAIL, Verilator build failed, see {arguments.out}/build.log")
+    build_log = os.path.join(arguments.out, "build.log")
+    if run(build, build_log, 1800) != 0:
+        print(f"scan_shift: FAIL, Verilator build failed, see {build_log}")
         return 1
+
+    # Two-state simulation settles a net with two drivers on one of them, so any such net fails the run.
+    warnings = [line.split(" ", 1)[1] for line in open(build_log).read().splitlines()
+                if line.startswith("%Warning-MULTIDRIVEN:") and "scan_shift_tb.sv" not in line.split(" ")[1]]
+    contention = sorted(set(re.sub(r"\.? This can cause.*", "", warning) for warning in warnings))
+    if contention:
+        for warning in contention[:10]:
+            print(f"scan_shift: more than one driver: {warning}")
+        print(f"scan_shift: {len(contention)} multiply driven nets in the netlists, see {build_log}")
 
     # Shift
     # Flops start from random values, so nothing before a chain's first full length is compared.
@@ -85,8 +98,9 @@ def main():
     if status != 0 or summary is None:
         print(f"scan_shift: FAIL, simulation did not finish (exit {status}), see {log}")
         return 1
-    if int(summary.group(1)) != 0:
-        print(f"scan_shift: FAIL, {summary.group(1)} of 8 chains lose or reorder bits")
+    if int(summary.group(1)) != 0 or contention:
+        print(f"scan_shift: FAIL, {summary.group(1)} of 8 chains lose or reorder bits, "
+              f"{len(contention)} nets with more than one driver")
         return 1
     print("scan_shift: PASS, every chain shifts 0011 and random bits out after its own length")
     return 0

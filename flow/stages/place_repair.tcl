@@ -31,6 +31,33 @@ if {[llength $findings] > 0} {
   error "check_setup: the constraints leave paths open"
 }
 
+# Port buffers
+# Every port that switches meets a buffer, so its load and drive are the buffer's whatever the logic
+# behind it. The buffers start at their port and are legalized with the rest.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] == 0} {
+      continue
+    }
+    set pin [[lindex [$net getBTerms] 0] getBBox]
+    set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - 2000)}]
+    set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - 4000)}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Electrical repair with the scan controls free
 # In func the case analysis holds scan_enable and test_mode constant and repair would leave their nets
 # unbuffered, so slew, load and fanout are repaired with both free, as shift drives them.

@@ -25,10 +25,35 @@ set_global_routing_layer_adjustment Metal5 0.15
 
 # Global route
 global_route -guide_file $out/5_route.guide -congestion_report_file $out/5_congestion.rpt -verbose
+write_db $out/5_1_global_route.odb
+
+# Repair on global-route parasitics
+# Each repair is legalized and its nets routed again incrementally. Hold is repaired with the scan
+# controls free first, for the shift paths, then setup and hold in func.
+estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+set ::SIGNOFF_MODE flow
+unset_case_analysis [get_ports {scan_enable test_mode}]
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
+set ::SIGNOFF_MODE func
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-write_db $out/5_1_global_route.odb
 
 # Antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
@@ -41,8 +66,8 @@ global_connect
 check_placement -verbose
 
 # Detailed route
-detailed_route -output_drc $out/5_route_drc.rpt -bottom_routing_layer $::env(MIN_LAYER) \
-  -top_routing_layer $::env(MAX_LAYER) -save_guide_updates -verbose 1
+write_db $out/5_2_fill.odb
+detailed_route -output_drc $out/5_route_drc.rpt -save_guide_updates -verbose 1
 check_antennas
 write_db $out/5_route.odb
 

@@ -75,9 +75,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   # Output buffer in place of the RTL's tie
   # The RTL drives every scan_out bit from one constant net, which may carry a port's name and other
-  # loads, so the port leaves it for a net of its own.
+  # loads, so the port leaves it for a net of its own and the constant net gives up the port's name.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set constant_net [$out_port getNet]
   $out_port disconnect
+  if {[$constant_net getName] eq "scan_out\[$chain\]"} {
+    $constant_net rename "scan_constant_$chain"
+  }
   set scan_out [odb::dbNet_create $block "scan_chain${chain}_out"]
   $out_port connect $scan_out
   set exit_buffer [odb::dbInst_create $block $buffer_master "scan_chain${chain}_out_buffer"]

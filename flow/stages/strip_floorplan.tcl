@@ -137,6 +137,18 @@ set_io_pin_constraint -pin_names $north_pins -region [format "top:%.2f-%.2f" $el
 set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.2f-%.2f" $colsum0_x1 $colsum1_x0]
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
 
+# Ties
+# Synthesis leaves one tie cell per constant, which can drive a thousand pins with no slew repair, so
+# each load gets its own tie. The new ties sit beside their loads, some inside a macro's halo, so they
+# are left for the placer.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus NONE
+  }
+}
+
 # Scan flip-flops before the grid
 source $stages/scan_replace.tcl
 

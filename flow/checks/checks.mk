@@ -1,0 +1,178 @@
+# Project checks beyond signoff: scan shift, four-state reset, flat timing, hold-cell share, macro-pin hold
+
+CHECKS := flow/checks
+CHECK_OUT := build/checks
+CHECK_TIMEOUT := 1800
+
+# Stage under check
+# The checks read the final netlists, databases and SPEF unless CHECK_STAGE names another stage
+# (3_place, 4_cts, 5_route). A stage before the clock tree is timed with ideal clocks.
+CHECK_STAGE ?= final
+check_clock_tree = $(if $(filter 1_% 2_% 3_%,$(1)),0,1)
+
+STRIP_CHECK_NETLIST ?= build/hazard_strip/pnr/$(CHECK_STAGE).v
+ENGINE_CHECK_NETLIST ?= build/hazard_engine/pnr/$(CHECK_STAGE).v
+STRIP_CHECK_ODB ?= build/hazard_strip/pnr/$(CHECK_STAGE).odb
+ENGINE_CHECK_ODB ?= build/hazard_engine/pnr/$(CHECK_STAGE).odb
+STRIP_SPEF_slow ?= build/hazard_strip/pnr/$(CHECK_STAGE)_slow.spef
+STRIP_SPEF_fast ?= build/hazard_strip/pnr/$(CHECK_STAGE)_fast.spef
+ENGINE_SPEF_slow ?= build/hazard_engine/pnr/$(CHECK_STAGE)_slow.spef
+ENGINE_SPEF_fast ?= build/hazard_engine/pnr/$(CHECK_STAGE)_fast.spef
+
+# The -fails targets break a copy of the placed design, or read a hand-written input.
+FAILS_STAGE := 3_place
+PLACED_NETLISTS := build/hazard_engine/pnr/$(FAILS_STAGE).v build/hazard_strip/pnr/$(FAILS_STAGE).v
+
+.PHONY: scan-shift scan-shift-fails four-state four-state-fails flat-timing flat-timing-estimate flat-timing-fails \
+  hold-share hold-share-fails macro-hold macro-hold-fails project-checks project-checks-fails
+
+project-checks: scan-shift four-state flat-timing hold-share macro-hold
+project-checks-fails: scan-shift-fails four-state-fails flat-timing-fails hold-share-fails macro-hold-fails
+
+# Scan shift through every chain
+scan-shift:
+	@mkdir -p $(CHECK_OUT)
+	$(PYTHON) $(CHECKS)/scan_shift.py --engine $(ENGINE_CHECK_NETLIST) --strip $(STRIP_CHECK_NETLIST) \
+	  --out $(CHECK_OUT)/scan_shift --threads $(THREADS) | tee $(CHECK_OUT)/scan_shift.log
+
+# The check must reject a strip with one chain link cut, and an engine whose u_strip1 takes its reset
+# from the last reset stage, which shift data toggles.
+scan-shift-fails: $(PLACED_NETLISTS)
+	@mkdir -p $(CHECK_OUT)/scan_shift_fails
+	$(PYTHON) tests/cases/scan_shift_check/break_netlists.py build/hazard_engine/pnr/$(FAILS_STAGE).v \
+	  build/hazard_strip/pnr/$(FAILS_STAGE).v $(CHECK_OUT)/scan_shift_fails/hazard_engine.v \
+	  $(CHECK_OUT)/scan_shift_fails/hazard_strip.v
+	@status=0; $(PYTHON) $(CHECKS)/scan_shift.py --engine build/hazard_engine/pnr/$(FAILS_STAGE).v \
+	  --strip $(CHECK_OUT)/scan_shift_fails/hazard_strip.v --out $(CHECK_OUT)/scan_shift_fails/cut \
+	  > $(CHECK_OUT)/scan_shift_fails/cut.log || status=$$?; \
+	cat $(CHECK_OUT)/scan_shift_fails/cut.log; \
+	if [ $$status -ne 1 ] || ! grep -q 'FAIL, chains not traced' $(CHECK_OUT)/scan_shift_fails/cut.log; then \
+	  echo "scan_shift did not reject the strip with a cut chain"; exit 1; fi
+	@status=0; $(PYTHON) $(CHECKS)/scan_shift.py --engine $(CHECK_OUT)/scan_shift_fails/hazard_engine.v \
+	  --strip build/hazard_strip/pnr/$(FAILS_STAGE).v --out $(CHECK_OUT)/scan_shift_fails/reset \
+	  --threads $(THREADS) > $(CHECK_OUT)/scan_shift_fails/reset.log || status=$$?; \
+	cat $(CHECK_OUT)/scan_shift_fails/reset.log; \
+	if [ $$status -ne 1 ] || ! grep -q 'FAIL, [1-8] of 8 chains lose' $(CHECK_OUT)/scan_shift_fails/reset.log; then \
+	  echo "scan_shift did not reject the engine whose strip reset follows shift data"; exit 1; fi; \
+	echo "scan_shift rejects the cut chain and the strip reset behind the bypass, as it must"
+
+# Four-state reset check of the RTL
+four-state:
+	@mkdir -p $(CHECK_OUT)
+	$(PYTHON) $(CHECKS)/four_state.py --out $(CHECK_OUT)/four_state | tee $(CHECK_OUT)/four_state.log
+
+# The check must reject a copy of the RTL in which output_framer's listing register has no reset.
+four-state-fails:
+	@rm -rf $(CHECK_OUT)/four_state_fails
+	@mkdir -p $(CHECK_OUT)/four_state_fails
+	cp -r rtl $(CHECK_OUT)/four_state_fails/
+	patch -s -d $(CHECK_OUT)/four_state_fails -p1 < tests/cases/four_state_check/listing_without_reset.patch
+	@status=0; $(PYTHON) $(CHECKS)/four_state.py --sources $(CHECK_OUT)/four_state_fails \
+	  --out $(CHECK_OUT)/four_state_fails/run > $(CHECK_OUT)/four_state_fails/run.log || status=$$?; \
+	cat $(CHECK_OUT)/four_state_fails/run.log; \
+	if [ $$status -ne 1 ] || ! grep -q 'four_state: FAIL, [1-9][0-9]* of' $(CHECK_OUT)/four_state_fails/run.log; then \
+	  echo "four_state did not reject the RTL without the listing reset"; exit 1; fi; \
+	echo "four_state rejects the RTL without the listing reset, as it must"
+
+# Flat timing across the hierarchy
+# $(1) mode, $(2) corner, $(3) engine netlist, $(4) strip netlist, $(5) engine SPEF, $(6) strip SPEF,
+# $(7) extra environment, $(8) log
+define flat_session
+env ENGINE_NETLIST=$(3) STRIP_NETLIST=$(4) ENGINE_SPEF=$(5) STRIP_SPEF=$(6) CORNER=$(2) SIGNOFF_MODE=$(1) $(7) \
+  timeout $(CHECK_TIMEOUT) sta -no_init -no_splash -exit -threads $(THREADS) $(CHECKS)/flat_timing.tcl > $(8) 2>&1
+endef
+
+flat-timing:
+	@mkdir -p $(CHECK_OUT)/flat_timing
+	@failed=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast, \
+	  $(call flat_session,$(mode),$(corner),$(ENGINE_CHECK_NETLIST),$(STRIP_CHECK_NETLIST),$(ENGINE_SPEF_$(corner)),$(STRIP_SPEF_$(corner)),CLOCK_TREE=$(call check_clock_tree,$(CHECK_STAGE)),$(CHECK_OUT)/flat_timing/$(mode)_$(corner).log) || failed=1; \
+	  grep '^flat_timing' $(CHECK_OUT)/flat_timing/$(mode)_$(corner).log || echo "flat_timing: $(mode) $(corner): no result"; )) \
+	exit $$failed
+
+# Estimate for development
+# Each level's placement parasitics are written as SPEF by OpenROAD and timed flat in sta. The runs are
+# labelled ESTIMATE and never print PASS.
+ESTIMATE_STAGE ?= 3_place
+ESTIMATE_OUT := $(CHECK_OUT)/flat_estimate
+estimate_spefs = $(ESTIMATE_OUT)/$(1)/hazard_engine.spef $(ESTIMATE_OUT)/$(1)/hazard_strip.spef
+
+$(ESTIMATE_OUT)/%/hazard_strip.spef: build/hazard_strip/pnr/%.odb $(CHECKS)/estimate_spef.tcl
+	@mkdir -p $(@D)
+	env ODB=$(CURDIR)/$< SPEF=$(CURDIR)/$@ openroad -exit -no_init -threads $(THREADS) $(CHECKS)/estimate_spef.tcl \
+	  > $(@D)/hazard_strip.log 2>&1 || { tail -20 $(@D)/hazard_strip.log; exit 1; }
+
+$(ESTIMATE_OUT)/%/hazard_engine.spef: build/hazard_engine/pnr/%.odb $(CHECKS)/estimate_spef.tcl
+	@mkdir -p $(@D)
+	env ODB=$(CURDIR)/$< SPEF=$(CURDIR)/$@ STRIP_LIB=$(CURDIR)/build/hazard_strip/views/hazard_strip_slow.lib \
+	  openroad -exit -no_init -threads $(THREADS) $(CHECKS)/estimate_spef.tcl \
+	  > $(@D)/hazard_engine.log 2>&1 || { tail -20 $(@D)/hazard_engine.log; exit 1; }
+
+flat-timing-estimate: $(call estimate_spefs,$(ESTIMATE_STAGE))
+	@failed=0; \
+	$(foreach mode,func shift,$(foreach corner,slow fast, \
+	  $(call flat_session,$(mode),$(corner),build/hazard_engine/pnr/$(ESTIMATE_STAGE).v,build/hazard_strip/pnr/$(ESTIMATE_STAGE).v,$(ESTIMATE_OUT)/$(ESTIMATE_STAGE)/hazard_engine.spef,$(ESTIMATE_OUT)/$(ESTIMATE_STAGE)/hazard_strip.spef,ESTIMATE=1 CLOCK_TREE=$(call check_clock_tree,$(ESTIMATE_STAGE)),$(ESTIMATE_OUT)/$(ESTIMATE_STAGE)/$(mode)_$(corner).log) || failed=1; \
+	  grep '^flat_timing' $(ESTIMATE_OUT)/$(ESTIMATE_STAGE)/$(mode)_$(corner).log || echo "flat_timing ESTIMATE: $(mode) $(corner): no result"; )) \
+	exit $$failed
+
+# The check must reject an engine netlist whose u_strip2 has lost its clock. It runs on the placement
+# estimate, because no routed SPEF exists yet; an unclocked strip is found before any slack is read.
+flat-timing-fails: $(PLACED_NETLISTS) $(call estimate_spefs,$(FAILS_STAGE))
+	@mkdir -p $(CHECK_OUT)/flat_timing_fails
+	sed -E '/ hazard_strip u_strip2 \(/,/;$$/ s/\.clk\([^)]*\)/.clk()/' build/hazard_engine/pnr/$(FAILS_STAGE).v \
+	  > $(CHECK_OUT)/flat_timing_fails/hazard_engine.v
+	@status=0; $(call flat_session,func,slow,$(CHECK_OUT)/flat_timing_fails/hazard_engine.v,build/hazard_strip/pnr/$(FAILS_STAGE).v,$(ESTIMATE_OUT)/$(FAILS_STAGE)/hazard_engine.spef,$(ESTIMATE_OUT)/$(FAILS_STAGE)/hazard_strip.spef,ESTIMATE=1 CLOCK_TREE=0,$(CHECK_OUT)/flat_timing_fails/run.log) || status=$$?; \
+	grep -E '^(flat_timing|Warning: There are)' $(CHECK_OUT)/flat_timing_fails/run.log || true; \
+	if [ $$status -ne 1 ] || ! grep -q 'FAIL, func mode, slow corner: registers without a clock' $(CHECK_OUT)/flat_timing_fails/run.log \
+	  || ! grep -q '^  u_strip2/' $(CHECK_OUT)/flat_timing_fails/run.log; then \
+	  echo "flat_timing did not reject the engine with u_strip2 unclocked"; exit 1; fi; \
+	echo "flat_timing rejects the engine with u_strip2 unclocked, as it must"
+
+# Hold-fixing share of cell area
+# $(1) database, $(2) log
+define hold_share_session
+env ODB=$(CURDIR)/$(1) timeout $(CHECK_TIMEOUT) openroad -exit -no_init $(CHECKS)/hold_share.tcl > $(2) 2>&1 || failed=1; \
+grep '^hold_share' $(2) || { tail -5 $(2); failed=1; }
+endef
+
+hold-share:
+	@mkdir -p $(CHECK_OUT)
+	@failed=0; \
+	$(call hold_share_session,$(STRIP_CHECK_ODB),$(CHECK_OUT)/hold_share_strip.log); \
+	$(call hold_share_session,$(ENGINE_CHECK_ODB),$(CHECK_OUT)/hold_share_engine.log); \
+	exit $$failed
+
+# The check must reject a hand-written netlist in which hold buffers take over 15% of the area.
+hold-share-fails:
+	@mkdir -p $(CHECK_OUT)
+	@status=0; env NETLIST=$(CURDIR)/tests/cases/hold_share_check/hold_heavy.v TOP=hold_heavy \
+	  openroad -exit -no_init $(CHECKS)/hold_share.tcl > $(CHECK_OUT)/hold_share_fails.log 2>&1 || status=$$?; \
+	grep '^hold_share' $(CHECK_OUT)/hold_share_fails.log || true; \
+	if [ $$status -ne 1 ] || ! grep -q 'hold_share: FAIL' $(CHECK_OUT)/hold_share_fails.log; then \
+	  echo "hold_share did not reject tests/cases/hold_share_check/hold_heavy.v"; exit 1; fi; \
+	echo "hold_share rejects tests/cases/hold_share_check/hold_heavy.v, as it must"
+
+# Hold at every macro input, one corner a session
+# $(1) corner, $(2) database, $(3) extra environment, $(4) log
+define macro_hold_session
+env ODB=$(CURDIR)/$(2) SDC=$(CURDIR)/flow/constraints/hazard_strip.sdc CORNER=$(1) $(3) \
+  timeout $(CHECK_TIMEOUT) openroad -exit -no_init -threads $(THREADS) $(CHECKS)/macro_hold.tcl > $(4) 2>&1
+endef
+
+macro-hold:
+	@mkdir -p $(CHECK_OUT)
+	@failed=0; \
+	$(foreach corner,slow fast, \
+	  $(call macro_hold_session,$(corner),$(STRIP_CHECK_ODB),CLOCK_TREE=$(call check_clock_tree,$(CHECK_STAGE)) $(if $(wildcard $(STRIP_SPEF_$(corner))),SPEF=$(CURDIR)/$(STRIP_SPEF_$(corner))),$(CHECK_OUT)/macro_hold_$(corner).log) || failed=1; \
+	  grep -E '^(macro_hold|  )' $(CHECK_OUT)/macro_hold_$(corner).log || { tail -5 $(CHECK_OUT)/macro_hold_$(corner).log; failed=1; }; ) \
+	exit $$failed
+
+# Before the clock tree the macros have no advance, so every corner must fail on the placed strip.
+macro-hold-fails: build/hazard_strip/pnr/$(FAILS_STAGE).odb
+	@mkdir -p $(CHECK_OUT)
+	@$(foreach corner,slow fast, \
+	  status=0; $(call macro_hold_session,$(corner),build/hazard_strip/pnr/$(FAILS_STAGE).odb,CLOCK_TREE=0,$(CHECK_OUT)/macro_hold_fails_$(corner).log) || status=$$?; \
+	  grep -E '^(macro_hold|  )' $(CHECK_OUT)/macro_hold_fails_$(corner).log || true; \
+	  if [ $$status -ne 1 ] || ! grep -q 'macro_hold: FAIL, worst hold slack -' $(CHECK_OUT)/macro_hold_fails_$(corner).log; then \
+	    echo "macro_hold did not fail on the placed strip at the $(corner) corner"; exit 1; fi; ) \
+	echo "macro_hold fails on the placed strip with ideal clocks at both corners, as it must"

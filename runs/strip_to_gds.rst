@@ -1,0 +1,61 @@
+Strip from clock tree to GDS
+============================
+
+Clock tree
+----------
+
+The SRAMs' clock pins leave the register tree and hang on a branch of their own from the root, one
+``sg13g2_buf_8`` there and one ``sg13g2_buf_4`` beside each macro's pin edge. The register tree is built
+with clusters of at most eight sinks. Measured on the tree with placement parasitics (run T1):
+
+============ ======================== =========================== =============
+Corner       SRAM clock pins          Registers (mean, max)       Advance
+============ ======================== =========================== =============
+slow         0.79 to 1.09 ns          2.02, 2.16 ns               0.93 to 1.23 ns
+fast         0.39 to 0.62 ns          0.91, 1.03 ns               0.30 to 0.52 ns
+============ ======================== =========================== =============
+
+The slow corner gives the planned 1.0 ns. At the fast corner the advance of the two macros farthest from the
+root falls below the planned 0.45 ns, so their inputs rely on hold repair: hold repair after the tree inserted
+116 buffers in the whole strip (0.24% of cell area), and the macro-pin hold check passed at both corners
+(+0.264 ns slow, +0.061 ns fast, placement wires).
+
+Routing
+-------
+
+The first routing (R1) ran on a database whose placement repair had worked in func mode, where case analysis
+holds scan_enable constant, so its net still drove 3,316 pins::
+
+    [WARNING GRT-0281] Net scan_enable has a large fanout of 3316 terminals.
+
+Antenna repair then ran for minutes on that net. Placement now repairs slew, load and fanout with the scan
+controls free and times setup in func. The next routing (R2) gave 0 violations after detailed routing, and a
+partial sign-off run on it passed routing, LVS, grid and macros but failed antennas on two address nets of
+``u_colsum1``, whose routes the detailed router had moved to Metal3 after the global-route diodes were placed::
+
+    net2891 on Metal3 at u_colsum1/u_macro/A_ADDR[7] (ratio 268.91, at most 200.00)
+
+A finishing stage now checks the routed nets and repairs until clean, which took one round on R3.
+
+First whole sign-off run
+------------------------
+
+The first whole run on the strip (SO1, on R3) passed 22 checks, among them slack in both modes at all
+three corners (setup +1.52 ns, hold +0.076 ns), clocks, power (52.1 mW), IR drop, gate-level simulation,
+LVS and mutants. It failed seven, each with its cause:
+
+================ ========================================================== ============================
+Check            Seen                                                       Cause and fix
+================ ========================================================== ============================
+structure        scan_out[0] has drivers that can fight                     the RTL's constant net kept
+equiv, rtl       68 macro inputs and 211 registers differ                   the port's name, so the
+                                                                            netlist merged it with the
+                                                                            chain's output; renamed
+electrical       RESET_B slew 15.3 ns on 1,466 pins; 297 ports without a    one tie cell drove every
+                 buffer                                                     constant; ties repaired per
+                                                                            load, ports buffered
+routing, drc     15,616 Metal2 min-area markers, 2 Metal2 spacing           the database was written
+                                                                            after extraction, which
+                                                                            drops the router's patches
+record           no row in runs/signoff.csv                                 runs now record
+================ ========================================================== ============================
