@@ -59,3 +59,36 @@ routing, drc     15,616 Metal2 min-area markers, 2 Metal2 spacing           the 
                                                                             drops the router's patches
 record           no row in runs/signoff.csv                                 runs now record
 ================ ========================================================== ============================
+
+Sign-off of the strip
+---------------------
+
+With those fixes the strip was built again from the floorplan and run whole (SO2)::
+
+    PASS  structure    6 of 6 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  drc          3 of 3 items passed, 2008 s
+    SIGNOFF PASS hazard_strip: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+================================= ================ ================ ================
+Figure                            slow             typical          fast
+================================= ================ ================ ================
+setup slack, func                 +1.567 ns        +3.272 ns        +4.135 ns
+hold slack, func                  +0.316 ns        +0.173 ns        +0.088 ns
+setup slack, shift (40 ns)        +19.716 ns       +21.302 ns       +22.222 ns
+hold slack, shift                 +0.316 ns        +0.173 ns        +0.088 ns
+mean clock arrival                1.770 ns         1.104 ns         0.736 ns
+================================= ================ ================ ================
+
+Clock skew 0.248 ns, port skew 0.036 ns, clock slew 65 ps at typical. Power 52.3 mW on the workload, of
+which the macros take 25.6 mW and the clock 8.8 mW; static IR drop 0.047% (0.56 mV) against the strip's
+2.0%. 22,571 placed cells, 380,763 um2 of cell area, utilization 55.5% with the macros. 0 router and 0 DRC
+violations. The project's own checks on the same database: hold cells 92 of 22,571 (0.18% of cell area),
+macro-input hold +0.337 ns slow and +0.175 ns fast with the sign-off extraction.
+
+Density was not checked by the run (the kit's density rules are optional and were not enabled), and the
+memories are the kit's black boxes in DRC and LVS.
