@@ -6,6 +6,14 @@ PYTHON ?= python3
 NUM_CORES := 4
 
 # The project's own checks beside sign-off
+# They read the finished databases and the parasitics that sign-off extracted from them.
+CHECK_STAGE ?= 6_final
+ifeq ($(CHECK_STAGE),6_final)
+  STRIP_SPEF_slow ?= build/signoff/hazard_strip/parasitics/slow_1p08V_125C.spef
+  STRIP_SPEF_fast ?= build/signoff/hazard_strip/parasitics/fast_1p32V_m40C.spef
+  ENGINE_SPEF_slow ?= build/signoff/hazard_engine/parasitics/slow_1p08V_125C.spef
+  ENGINE_SPEF_fast ?= build/signoff/hazard_engine/parasitics/fast_1p32V_m40C.spef
+endif
 include flow/checks/checks.mk
 
 LIBRARY := build/library
@@ -188,6 +196,14 @@ images:
 	env IMAGE_ODB=$(CURDIR)/$(STRIP_PNR)/3_place.odb IMAGE_BOXES=$(CURDIR)/$(STRIP_PNR)/boxes.txt \
 	  openroad -exit -no_init flow/report/dump_boxes.tcl > $(STRIP_PNR)/boxes.log 2>&1
 	$$PYTHON_EXE flow/report/layout_image.py $(STRIP_PNR)/boxes.txt doc/images/hazard_strip_place.png 1200
+	if [ -f build/hazard_strip/final.gds ]; then \
+	  $$PYTHON_EXE flow/report/gds_image.py build/hazard_strip/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	    doc/images/hazard_strip_routed.png 1200; \
+	fi
+	if [ -f build/hazard_engine/final.gds ]; then \
+	  $$PYTHON_EXE flow/report/gds_image.py build/hazard_engine/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
+	    doc/images/hazard_engine_routed.png 800; \
+	fi
 	if [ -f $(ENGINE_PNR)/3_place.odb ]; then \
 	  env IMAGE_ODB=$(CURDIR)/$(ENGINE_PNR)/3_place.odb IMAGE_BOXES=$(CURDIR)/$(ENGINE_PNR)/boxes.txt \
 	    openroad -exit -no_init flow/report/dump_boxes.tcl > $(ENGINE_PNR)/boxes.log 2>&1; \
@@ -207,7 +223,7 @@ cts-strip: place-strip
 # Routing
 .PHONY: route-strip
 route-strip: cts-strip
-	$(call stage,$(STRIP_PNR),5_route,$(STAGES)/route.tcl,$(STRIP_PNR)/4_cts.odb flow/constraints/hazard_strip.sdc,$(STRIP_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5)
+	$(call stage,$(STRIP_PNR),5_route,$(STAGES)/route.tcl,$(STRIP_PNR)/4_cts.odb flow/constraints/hazard_strip.sdc,$(STRIP_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 METAL2_RESERVE=0.65)
 
 # Layout stream
 # KLayout merges the routed DEF with the kit's cell and memory layouts. The .lyt's LEF paths count from
@@ -244,7 +260,7 @@ cts-engine: place-engine
 	$(call stage,$(ENGINE_PNR),4_cts,$(STAGES)/cts.tcl,$(ENGINE_PNR)/3_place.odb flow/constraints/hazard_engine.sdc,$(ENGINE_ENV))
 
 route-engine: cts-engine
-	$(call stage,$(ENGINE_PNR),5_route,$(STAGES)/route.tcl,$(ENGINE_PNR)/4_cts.odb flow/constraints/hazard_engine.sdc,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5)
+	$(call stage,$(ENGINE_PNR),5_route,$(STAGES)/route.tcl,$(ENGINE_PNR)/4_cts.odb flow/constraints/hazard_engine.sdc,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 METAL2_RESERVE=0.3)
 
 finish-engine: route-engine
 	$(call stage,$(ENGINE_PNR),6_finish,$(STAGES)/finish.tcl,$(ENGINE_PNR)/5_route.odb flow/constraints/hazard_engine.sdc,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5)
@@ -260,4 +276,10 @@ signoff-strip: gds-strip
 signoff-engine: gds-engine
 	signoff run signoff/hazard_engine.toml --record
 
+# Cell-list check on the finished databases, fill and ECO cells included
+.PHONY: check-cells-final
+check-cells-final:
+	$(PYTHON) flow/library/check_cells.py build/hazard_strip/final.odb build/hazard_engine/final.odb
+
 signoff: signoff-strip signoff-engine
+	$(MAKE) check-cells-final project-checks

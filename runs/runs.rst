@@ -29,7 +29,20 @@ B3    engine       bench, 12 runs   8c81c0c  .              .         .        .
 M3    engine       mutants          8c81c0c  .              .         .        .        .      .             mutants
 P5    strip        placement, func  8c81c0c  +0.67          0.00      -0.63    .        .      329,041       placement
 E3    engine       placement, func  8c81c0c  +0.28          0.00      +0.05    .        .      .             placement
+P6    strip        placement, func  301d747  +0.56          0.00      -0.62    .        .      364,799       strip_to_gds
+T1    strip        clock tree       301d747  +1.27          0.00      +0.01    .        .      380,479       strip_to_gds
+R3    strip        route            301d747  +1.02          0.00      +0.04    0        0      .             strip_to_gds
+F1    strip        finish, extract  301d747  +1.75          0.00      +0.02    0        0      380,762       strip_to_gds
+SO1   strip        sign-off, whole  9505c72^ +1.52          0.00      +0.076   0        15,616 349,260       strip_to_gds
+SO2   strip        sign-off, whole  301d747  +1.567         0.00      +0.088   0        0      380,763       strip_to_gds
+E4    engine       placement, func  ac5aca7^ +0.71          0.00      +0.07    .        .      .             engine
+ET1   engine       clock tree       ac5aca7^ +0.11          0.00      +0.02    .        .      .             engine
+ER1   engine       route            ac5aca7^ stopped        .         .        overflow .      .             engine
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
+
+SO1 and SO2 take WNS and hold from sign-off's extracted timing over both modes and three corners; the DRC
+column there counts the deck's markers. R3 and F1 count the router's violations. C1: coverage 99.6% of lines
+and 98.7% of branches on 8c81c0c.
 
 Figures of the other runs:
 

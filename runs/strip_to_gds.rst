@@ -92,3 +92,10 @@ macro-input hold +0.337 ns slow and +0.175 ns fast with the sign-off extraction.
 
 Density was not checked by the run (the kit's density rules are optional and were not enabled), and the
 memories are the kit's black boxes in DRC and LVS.
+
+.. image:: ../doc/images/hazard_strip_routed.png
+
+The routed strip (F1): the macros in yellow, the band between them and the east pockets. The global route of
+R3 used 16.2% of the derated resources with no overflow::
+
+    Total           835202        135618           16.24%             0 /  0 /  0

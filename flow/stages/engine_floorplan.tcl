@@ -15,8 +15,10 @@ link_design hazard_engine
 read_sdc $::env(SDC)
 
 # Outline
-# The strips keep their own outline; margins of 100 um on the west, east and north and 60 um channels
-# hold the top's own cells, and a short south margin closes the stack.
+# The strips keep their own outline; the margins and 60 um channels hold the top's own cells, and a short
+# south margin closes the stack. The west margin is 300 um, not 100: every strip's 334 settings inputs
+# and its lane run north and south there from the decoder at mid-height, and with 100 um the first
+# global route could not clear its overflow.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,9 +26,10 @@ set strip_master [$db findMaster hazard_strip]
 set strip_width [expr {[$strip_master getWidth] / double($dbu)}]
 set strip_height [expr {[$strip_master getHeight] / double($dbu)}]
 set margin 100.8
+set west_margin 300.48
 set channel 60.48
 set south_margin 40.32
-set die_width [expr {$strip_width + 2 * $margin}]
+set die_width [expr {$west_margin + $strip_width + $margin}]
 set die_height [expr {$south_margin + 4 * $strip_height + 3 * $channel + $margin}]
 set core_inset 10.08
 initialize_floorplan -site CoreSite \
@@ -46,7 +49,7 @@ set strip_boxes {}
 for {set index 0} {$index < 4} {incr index} {
   set y [expr {$die_height - $margin - ($index + 1) * $strip_height - $index * $channel}]
   set y [expr {$core_inset + round(($y - $core_inset) / 3.78) * 3.78}]
-  place_macro -macro_name u_strip$index -location [list $margin $y] -orientation R0
+  place_macro -macro_name u_strip$index -location [list $west_margin $y] -orientation R0
   [$block findInst u_strip$index] setPlacementStatus FIRM
   lappend strip_boxes [list $y [expr {$y + $strip_height}]]
 }
@@ -69,7 +72,7 @@ set_io_pin_constraint -pin_names [get_ports {elev_tvalid elev_tlast elev_tuser}]
 set_io_pin_constraint -pin_names [get_ports score_*] \
   -region [format "right:%.2f-%.2f" [expr {$middle - 80}] [expr {$middle + 80}]]
 set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_enable test_mode scan_in* scan_out* bist_*}] \
-  -region [format "top:%.2f-%.2f" [expr {$margin + 700}] [expr {$margin + 900}]]
+  -region [format "top:%.2f-%.2f" [expr {$west_margin + 700}] [expr {$west_margin + 900}]]
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
 
 # Ties

@@ -16,9 +16,10 @@ set_propagated_clock [all_clocks]
 set_thread_count $::env(THREADS)
 
 # Layers and capacity
-# Crowding Metal2 slows the detailed router most, so it keeps the largest reserve.
+# Crowding Metal2 slows the detailed router most, so it keeps the largest reserve: 0.65 in the strip.
+# The engine's signals run only in its margins and channels, where Metal2 keeps 0.3.
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)
-set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal2 $::env(METAL2_RESERVE)
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15

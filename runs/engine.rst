@@ -1,0 +1,32 @@
+Engine from placement to routing
+================================
+
+Clock tree
+----------
+
+The strips stay on the engine's tree. Their timing views carry their own insertion delay as
+``max_clock_tree_path`` (written from the routed strip), and the tree builder takes it off their branch, so
+the strips' clock pins are reached early and the engine's registers late. A first try with views of the placed
+strip, whose clock was still ideal, gave nonsense: delay chains of 47 buffers at the root and strip clock pins
+at 10.8 to 33.9 ns. With views of the routed strip (ET1) the strip pins sit at 1.44 ns and the engine's
+registers up to 4.98 ns at the slow corner, which matches the strips' own 1.77 ns mean insertion plus the
+branch. Hold repair then inserted 2,023 buffers (about 6% of the engine's cell area), with setup +0.11 ns
+and hold +0.02 ns on placement parasitics.
+
+Routing
+-------
+
+The strips block Metal1 to Metal5, so the engine routes only in its margins and channels::
+
+    Layer     Direction    Resources     Resources    Reduction (%)
+    Metal2     Vertical       360716        114926          68.14%
+    Metal3     Horizontal     445200        214846          51.74%
+    Metal4     Vertical       360776        291398          19.23%
+    Metal5     Horizontal     421397        345282          18.06%
+    [INFO GRT-0101] Running extra iterations to remove overflow.
+
+The global router was still removing overflow after 30 of its 50 extra iterations and 9 minutes (ER1), and
+the run was stopped. Each strip takes 334 settings bits and its lane on the west edge, from stages near the
+decoder at mid-height, so about 450 wires cross any cut of the 100 um west margin, against about 250 tracks
+there with Metal2 kept at 35%. The west margin is now 300 um and Metal2 keeps 70% of its tracks in the
+engine.

@@ -9,42 +9,44 @@ restricted cell list at 118 MHz (8.47 ns).
 
 ![hazard_strip placed](doc/images/hazard_strip_place.png)
 
-*hazard_strip after placement (run P5): macros grey with their halos, flip-flops green, buffers red, other cells
+*hazard_strip after placement (run P6): macros grey with their halos, flip-flops green, buffers red, other cells
 blue; pins dark red.*
 
 ## Targets and results
 
-The design is **not signed off**: it has been taken through placement at both levels, and the clock tree,
-routing, GDS and the whole `signoff` run are still open. Figures name the run in [runs/runs.rst](runs/runs.rst)
-that gave them.
+`hazard_strip` gives **SIGNOFF PASS** (run SO2): every check of a whole `signoff` run passes. `hazard_engine`,
+the top, is **not signed off**: see the open items. Figures name the run in [runs/runs.rst](runs/runs.rst)
+that gave them; the sign-off figures of the strip are in [runs/strip_to_gds.rst](runs/strip_to_gds.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | placed, func mode: strip WNS +0.67 ns, engine +0.28 ns, TNS 0 | P5, E3 |
-| hold at the fast corner, 50 ps uncertainty | met | open: no clock tree yet | |
-| scan shift | 25 MHz, own mode | `shift` mode at 40 ns; 8 chains stitched at both levels, not simulated yet | P5, E3 |
-| input delay, west stream | 3.4 ns | in the SDC, met at placement | E3 |
-| output delay, east stream | 4.2 ns | in the SDC, met at placement with ideal clocks | E3 |
-| latency, sample to score | at most 2,380 cycles, constant | 1,912 cycles, the same for every cell | B3 |
-| frame period at the minimum gap | about 0.7 ms (82,600 cycles at most) | 81,032 cycles, 0.686 ms | B3 |
-| approved cells only | every netlist | synthesized and placed netlists of both levels pass | S5, P5, E3 |
-| hold-fixing cells | under 10% of cell area per level | open: no hold repair yet | |
-| strip outline | 3:1 at 52% | 2,231 x 745 um core, 52.4% after placement | P5 |
-| strip layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5; rails Metal1, straps Metal5 over the macros and TopMetal1 | P5 |
-| engine floorplan | strips north to south, channels at most 120 um | 60 um channels, 2,453 x 3,392 um | E3 |
-| static IR drop | 3% per rail (strip 2.0%, engine 1.0%) | open: not analysed yet | |
-| cells | strip 16,000, engine 9,000 | strip 15,950 (LIST_DEPTH 9), engine 7,427, without synthesis buffers | S5 |
+| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | strip setup +1.567 ns (extracted, sign-off); engine +0.71 ns placed | SO2, E4 |
+| hold at the fast corner, 50 ps uncertainty | met | strip +0.088 ns (sign-off) | SO2 |
+| scan shift | 25 MHz, own mode | strip `shift` at 40 ns: setup +19.7 ns, hold +0.088 ns; 8 chains stitched at both levels | SO2 |
+| input delay, west stream | 3.4 ns | in the engine SDC; met at the engine's placement | E4 |
+| output delay, east stream | 4.2 ns | in the engine SDC; met at the engine's placement | E4 |
+| latency, sample to score | at most 2,380 cycles, constant | 1,912 cycles, the same for every cell | B3, SO2 |
+| frame period at the minimum gap | about 0.7 ms (82,600 cycles at most) | 81,032 cycles, 0.686 ms | B3, SO2 |
+| approved cells only | every netlist | synthesized, placed and routed netlists pass | S5, P6, SO2 |
+| hold-fixing cells | under 10% of cell area per level | strip 0.18% | SO2 |
+| strip outline | 3:1 at 52% | core 2,231.5 x 744.7 um; 52.0% at the floorplan, 55.5% routed | SO2 |
+| strip layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5; rails Metal1, straps Metal5 over the macros and TopMetal1 | SO2 |
+| engine floorplan | strips north to south, channels at most 120 um | 60 um channels, 2,653 x 3,392 um | E4 |
+| static IR drop | 3% per rail (strip 2.0%, engine 1.0%) | strip 0.047% | SO2 |
+| cells | strip 16,000, engine 9,000 | strip 15,932 logic cells (LIST_DEPTH 9), engine 7,427 | SO2, S5 |
+| coverage, mutants | 90% lines and branches; 85% and 70% mutants | 99.4% lines, 98.9% branches; 26 of 30 and 18 of 20 | SO2, M3 |
 
 ## Open items
 
-- Clock trees with the 1.0 ns macro advance, routing, antenna repair, fill, GDS and the hand-off views
-  (abstract, Liberty per corner, netlist, SPEF, SDC) are not built yet.
-- The whole `signoff` run has not been made at either level. Coverage, gate-level simulation, equivalence,
-  crossings, power, IR drop, DRC and LVS are therefore unmeasured.
-- The project's own scripts for flat timing across the hierarchy, the scan shift simulation through every chain,
-  the four-state simulation, the hold-cell share and the macro-pin hold check are not written yet.
-- Mutants pass (26 of 30 and 18 of 20, run M3); the six survivors cannot be seen at any port
-  ([runs/mutants.rst](runs/mutants.rst)).
+- `hazard_engine` has been placed and its clock tree built, but its routing, GDS and whole sign-off run are
+  still open. Its first routing, with a 100 um west margin, could not clear global-route overflow, and the
+  margin is now 300 um; see [runs/engine.rst](runs/engine.rst).
+- The engine's timing against the strips uses the strip's views from the signed-off database; flat timing
+  across the hierarchy, the scan shift simulation through all four strips and the engine's hold-cell share
+  need the routed engine.
+- Scan chains are ordered by placement, not yet along the clock tree's leaves.
+- At the fast corner the macro clock advance is 0.30 to 0.52 ns against the planned 0.45 ns; hold repair
+  covers the rest and the macro-pin hold check passes.
 - The CI run takes longer than the 20 minutes aimed at, mostly for the strip's synthesis and placement.
 
 ## Tools
