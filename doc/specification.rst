@@ -239,12 +239,14 @@ Top floorplan
 -------------
 
 The four strips are stacked north to south in R0, strip 0 at the north, with 60 um channels, a 300 um west
-margin, 100 um margins east and north, and a short south margin: 2,653 x 3,392 um with the measured strip
-outline. The strips block Metal1 to Metal5, so the top's signals run only in the margins and channels. Each
+margin, a 250 um east margin, a 100 um north margin and a short south margin: 2,803 x 3,392 um with the
+measured strip outline. The strips block Metal1 to Metal5, so the top's signals run only in the margins and channels. Each
 strip takes 334 settings bits and its lane on its west edge, and they run north and south from the decoder at
 mid-height, about 450 wires across any cut of the west margin. With Metal2 kept at 70% and Metal4 at 85% of
 its tracks, that needs about 180 um of margin before the top's own cells are wired, and the first routing
-with 100 um could not clear its overflow, so the west margin is 300 um. Each input lane's pins face their strip
+with 100 um could not clear its overflow, so the west margin is 300 um. The east margin holds the merge and
+the framer, about 4,000 cells of compare logic; at 100 um the merge spilled into the east ends of the channels
+and overflowed there, so it is 250 um. Each input lane's pins face their strip
 on the west edge, and ``elev_tvalid``, ``elev_tuser`` and ``elev_tlast`` sit at mid-height next to the decoder.
 The output pins are grouped at mid-height of the east edge, next to the merge and the framer. Clock, reset,
 scan and memory-test ports are on the north edge. The top's own cells sit in the channels and margins. Its

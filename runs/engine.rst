@@ -30,3 +30,15 @@ the run was stopped. Each strip takes 334 settings bits and its lane on the west
 decoder at mid-height, so about 450 wires cross any cut of the 100 um west margin, against about 250 tracks
 there with Metal2 kept at 35%. The west margin is now 300 um and Metal2 keeps 70% of its tracks in the
 engine.
+
+The second routing (ER2) with the 300 um west margin ended with overflow too, but elsewhere::
+
+    Metal2          356944         99019           27.74%             0 /  2 / 672
+    Metal3          318176         83608           26.28%             3 /  0 / 1680
+    Total          1631336        357933           21.94%             6 /  4 / 2703
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Usage was 22% overall, and the 2,613 congested cells all lay between x = 1,900 and 2,650 um and y = 1,400 and
+2,000 um, at the east end of the middle channels. The nets named there were the merge's compare nets and the
+leaf clock nets of the registers around them: the 100 um east margin could not hold ``site_merge`` and
+``output_framer``, and the placer spread them into the channels. The east margin is now 250 um (ER3).

@@ -38,6 +38,11 @@ SO2   strip        sign-off, whole  301d747  +1.567         0.00      +0.088   0
 E4    engine       placement, func  ac5aca7^ +0.71          0.00      +0.07    .        .      .             engine
 ET1   engine       clock tree       ac5aca7^ +0.11          0.00      +0.02    .        .      .             engine
 ER1   engine       route            ac5aca7^ stopped        .         .        overflow .      .             engine
+E5    engine       placement, func  f088d72  +0.98          0.00      +0.07    .        .      .             engine
+ET2   engine       clock tree       f088d72  +0.22          0.00      +0.03    .        .      .             engine
+ER2   engine       route            f088d72  failed         .         .        2,703    .      .             engine
+E6    engine       placement, func  f088d72^ +0.30          0.00      +0.07    .        .      .             engine
+ET3   engine       clock tree       f088d72^ +0.40          0.00      +0.03    .        .      .             engine
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
 
 SO1 and SO2 take WNS and hold from sign-off's extracted timing over both modes and three corners; the DRC

@@ -18,7 +18,8 @@ read_sdc $::env(SDC)
 # The strips keep their own outline; the margins and 60 um channels hold the top's own cells, and a short
 # south margin closes the stack. The west margin is 300 um, not 100: every strip's 334 settings inputs
 # and its lane run north and south there from the decoder at mid-height, and with 100 um the first
-# global route could not clear its overflow.
+# global route could not clear its overflow. The east margin is 250 um for the same reason: with 100 um
+# the merge spilled into the channels' east ends, where its compare nets overflowed.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -27,9 +28,10 @@ set strip_width [expr {[$strip_master getWidth] / double($dbu)}]
 set strip_height [expr {[$strip_master getHeight] / double($dbu)}]
 set margin 100.8
 set west_margin 300.48
+set east_margin 250.56
 set channel 60.48
 set south_margin 40.32
-set die_width [expr {$west_margin + $strip_width + $margin}]
+set die_width [expr {$west_margin + $strip_width + $east_margin}]
 set die_height [expr {$south_margin + 4 * $strip_height + 3 * $channel + $margin}]
 set core_inset 10.08
 initialize_floorplan -site CoreSite \

@@ -20,18 +20,18 @@ that gave them; the sign-off figures of the strip are in [runs/strip_to_gds.rst]
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | strip setup +1.567 ns (extracted, sign-off); engine +0.71 ns placed | SO2, E4 |
+| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | strip setup +1.567 ns (extracted, sign-off); engine +0.40 ns after its clock tree, estimated wires | SO2, ET3 |
 | hold at the fast corner, 50 ps uncertainty | met | strip +0.088 ns (sign-off) | SO2 |
 | scan shift | 25 MHz, own mode | strip `shift` at 40 ns: setup +19.7 ns, hold +0.088 ns; 8 chains stitched at both levels | SO2 |
-| input delay, west stream | 3.4 ns | in the engine SDC; met at the engine's placement | E4 |
-| output delay, east stream | 4.2 ns | in the engine SDC; met at the engine's placement | E4 |
+| input delay, west stream | 3.4 ns | in the engine SDC; met after the engine's clock tree, estimated wires | ET3 |
+| output delay, east stream | 4.2 ns | in the engine SDC; met after the engine's clock tree, estimated wires | ET3 |
 | latency, sample to score | at most 2,380 cycles, constant | 1,912 cycles, the same for every cell | B3, SO2 |
 | frame period at the minimum gap | about 0.7 ms (82,600 cycles at most) | 81,032 cycles, 0.686 ms | B3, SO2 |
 | approved cells only | every netlist | synthesized, placed and routed netlists pass | S5, P6, SO2 |
 | hold-fixing cells | under 10% of cell area per level | strip 0.18% | SO2 |
 | strip outline | 3:1 at 52% | core 2,231.5 x 744.7 um; 52.0% at the floorplan, 55.5% routed | SO2 |
 | strip layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5; rails Metal1, straps Metal5 over the macros and TopMetal1 | SO2 |
-| engine floorplan | strips north to south, channels at most 120 um | 60 um channels, 2,653 x 3,392 um | E4 |
+| engine floorplan | strips north to south, channels at most 120 um | 60 um channels, 2,803 x 3,392 um | E6 |
 | static IR drop | 3% per rail (strip 2.0%, engine 1.0%) | strip 0.047% | SO2 |
 | cells | strip 16,000, engine 9,000 | strip 15,932 logic cells (LIST_DEPTH 9), engine 7,427 | SO2, S5 |
 | coverage, mutants | 90% lines and branches; 85% and 70% mutants | 99.4% lines, 98.9% branches; 26 of 30 and 18 of 20 | SO2, M3 |
@@ -39,8 +39,9 @@ that gave them; the sign-off figures of the strip are in [runs/strip_to_gds.rst]
 ## Open items
 
 - `hazard_engine` has been placed and its clock tree built, but its routing, GDS and whole sign-off run are
-  still open. Its first routing, with a 100 um west margin, could not clear global-route overflow, and the
-  margin is now 300 um; see [runs/engine.rst](runs/engine.rst).
+  still open. Its first two global routes overflowed, in the west margin and then at the east ends of the
+  channels; the margins are now 300 um west and 250 um east, and that routing had not finished when this
+  was written (see [runs/engine.rst](runs/engine.rst)).
 - The engine's timing against the strips uses the strip's views from the signed-off database; flat timing
   across the hierarchy, the scan shift simulation through all four strips and the engine's hold-cell share
   need the routed engine.
