@@ -11,17 +11,17 @@ Hand-off views
 The hand-off views below come from the full flow to GDS, which is not in place yet (the README lists it as
 open). Each will be built into ``build/handoff/``:
 
-============================ ==================================================================
-View                         Contents
-============================ ==================================================================
-hazard_engine.gds            layout of the top, with the four strips and their memories
-hazard_engine.lef            abstract: outline, pins, obstructions
-hazard_engine_{slow,typ,fast}.lib  timing models, one session a corner
-hazard_engine.v              final netlist
-hazard_engine_{slow,fast}.spef     extracted parasitics
-hazard_engine_{func,shift}.sdc     constraints by mode
-hazard_strip.*               the same views of the strip, for flat timing
-============================ ==================================================================
+============================= ==================================================================
+View                          Contents
+============================= ==================================================================
+hazard_engine.gds             layout of the top, with the four strips and their memories
+hazard_engine.lef             abstract: outline, pins, obstructions
+hazard_engine_{slow,typ,fast} .lib  timing models, one session a corner
+hazard_engine.v               final netlist
+hazard_engine_{slow,fast}.spe f     extracted parasitics
+hazard_engine_{func,shift}.sd c     constraints by mode
+hazard_strip.*                the same views of the strip, for flat timing
+============================= ==================================================================
 
 The timing views are written from an SDC without a driving cell on ``clk``, in one session for each corner,
 so that the fast view carries the fast clock-to-output.

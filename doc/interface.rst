@@ -116,12 +116,12 @@ rows are 156 cycles apart.
 Score byte
 ~~~~~~~~~~
 
-===== ==================================================================
+===== ======================================================================================
 Bits  Field
-===== ==================================================================
+===== ======================================================================================
 3:0   hazard score, 0 (best) to 14, or 15 (unsafe)
 7:4   roughness level of the footprint, 0 to 7, or 15 (footprint holds an incomplete window)
-===== ==================================================================
+===== ======================================================================================
 
 List word
 ~~~~~~~~~
@@ -138,9 +138,9 @@ Bits   Field
 Status word
 ~~~~~~~~~~~
 
-====== ==================================================================
+====== ==============================================================================================
 Bits   Field
-====== ==================================================================
+====== ==============================================================================================
 4:0    number of list words sent for this frame
 5      bad_packet: the frame's packet failed its check
 6      no_settings: the frame was processed with no settings
@@ -153,7 +153,7 @@ Bits   Field
 23:16  frame_count: frames processed since reset, this one included, modulo 256
 30:24  zero
 31     one
-====== ==================================================================
+====== ==============================================================================================
 
 Bits 5 to 8 describe the frame itself. Bits 9 to 15 count what happened after the last sample of the previous
 processed frame (or after reset) and up to the last sample of this frame.
@@ -172,9 +172,9 @@ Errors
 The engine never stalls and never resynchronizes within a frame: each frame follows the cycle timeline above,
 and an error only sets a flag.
 
-============== ===================================================================================
+============== =====================================================================================
 Event          Outcome
-============== ===================================================================================
+============== =====================================================================================
 gap            A sample cycle with ``elev_tvalid`` low is taken as void in all four lanes. Later
                samples keep their cycles. The frame's status word has ``gap`` set.
 framing        A sample cycle whose ``elev_tlast`` differs from the timeline, or with ``elev_tuser``
@@ -188,7 +188,7 @@ memory test    A beat with ``elev_tuser`` set while a memory test runs starts a 
                same way. ``bist_drop`` is set and ``dropped`` counts it.
 stray beat     A beat with ``elev_tvalid`` high and ``elev_tuser`` low outside any packet, frame or
                dropped frame is ignored. ``stray`` is set.
-============== ===================================================================================
+============== =====================================================================================
 
 A dropped frame gives no output. A tuser beat inside a dropped frame is ignored with the rest of it.
 
@@ -223,16 +223,16 @@ test the memories hold test data, which the next frame does not see.
 Ordering rules
 --------------
 
-======================================= ==============================================================
-Requests that meet                      Outcome
-======================================= ==============================================================
-packet and memory test request          packet first, test after the frame's gap
-early packet and a running frame        running frame completes; the early frame is dropped
-two candidates with equal score         the one first in raster order is ahead in the list
-candidate and equal entry within spacing candidate dropped
-bad packet and a frame                  frame processed with the last good settings
-reset and anything                      reset
-======================================= ==============================================================
+======================================== ==============================================================
+Requests that meet                       Outcome
+======================================== ==============================================================
+packet and memory test request           packet first, test after the frame's gap
+early packet and a running frame         running frame completes; the early frame is dropped
+two candidates with equal score          the one first in raster order is ahead in the list
+candidate and equal entry within spacing  candidate dropped
+bad packet and a frame                   frame processed with the last good settings
+reset and anything                       reset
+======================================== ==============================================================
 
 Strip ports
 -----------
@@ -240,9 +240,9 @@ Strip ports
 These are the ports of the hardened ``hazard_strip``. They are internal to the engine and given here for the
 integration of the strip.
 
-=================================== ===== ======= ===== ============================================================
+=================================== ===== ======= ===== ==============================================================
 Port                                Dir   Width   Edge  Use
-=================================== ===== ======= ===== ============================================================
+=================================== ===== ======= ===== ==============================================================
 lane_start                          in    1       west  first sample of a frame, row 0 column 0
 lane_valid                          in    1       west  sample present; low is a void
 lane_data                           in    16      west  elevation
@@ -266,7 +266,7 @@ scan_in                             in    8       north scan chain inputs
 bist_start                          in    1       north start the memory test (one-cycle pulse, strip idle)
 bist_done, bist_fail                out   1       north memory test status
 scan_out                            out   8       south scan chain outputs
-=================================== ===== ======= ===== ============================================================
+=================================== ===== ======= ===== ==============================================================
 
 The ``cfg_*`` inputs are held from the cycle before ``lane_start`` until the next ``lane_start``. The strip
 takes a sample in the cycle of ``lane_start`` and in each of the 78,623 cycles after it, one column a cycle,

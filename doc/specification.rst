@@ -133,9 +133,9 @@ Strip pipeline
 Every unit works on a stream tagged with its row and column, one item a cycle, 156 a row. Memory addresses
 follow the tags, so each read is issued ahead of need and captured in a register at the macro's pins.
 
-=================== ==================================================================================
+=================== =====================================================================================
 Unit                Work
-=================== ==================================================================================
+=================== =====================================================================================
 strip_control       row and column counters of the run (rows 0 to 515), sample register, void flag
 line_buffer         u_elev: rows r-13 to r-1, four samples a word, 13 rows of 39 words; each 4-cycle slot
                     reads row r-13 and row r-6 and writes row r
@@ -151,7 +151,7 @@ minimum_filter      u_score: 7-row minimum from 6 stored rows (8 scores a word, 
                     17 words a row), 7-column minimum in registers, candidate flag
 site_list           the strip list
 memory_bist         March C- test of the five macros, only while the strip is idle
-=================== ==================================================================================
+=================== =====================================================================================
 
 Column sums
 ~~~~~~~~~~~
@@ -174,29 +174,29 @@ the row end.
 Unit streams
 ~~~~~~~~~~~~
 
-=============== ================================================================================
+=============== ==================================================================================
 Stream          Items
-=============== ================================================================================
+=============== ==================================================================================
 sample          strip_control to line_buffer and column_sums: row 0 to 515, column, void, z
 fit             plane_fit to roughness_filter and hazard_score: center row 0 to 509, column 0 to
                 149, complete, G (27 b), D (25 b, signed)
 score           hazard_score to the east port and minimum_filter: row 0 to 503, columns 12 to 143,
                 score, R
 flag            minimum_filter to site_list: row 0 to 503, tile column 0 to 125, candidate, score
-=============== ================================================================================
+=============== ==================================================================================
 
 Macros
 ------
 
-============ ====================================== ============== ==============================
-Instance     Kit macro                              Size (um)      Contents
-============ ====================================== ============== ==============================
-u_elev       RM_IHPSG13_1P_512x64_c2_bm_bist        784.48 x 191.34 elevation rows
-u_rough      RM_IHPSG13_1P_512x64_c2_bm_bist        784.48 x 191.34 roughness codes and delayed P
-u_colsum0    RM_IHPSG13_2P_256x32_c2_bm_bist        702.83 x 136.97 column sums, low word
-u_colsum1    RM_IHPSG13_2P_256x32_c2_bm_bist        702.83 x 136.97 column sums, high word
-u_score      RM_IHPSG13_1P_256x32_c2_bm_bist        416.64 x 118.78 score history
-============ ====================================== ============== ==============================
+============ ====================================== =============== ==============================
+Instance     Kit macro                              Size (um)       Contents
+============ ====================================== =============== ==============================
+u_elev       RM_IHPSG13_1P_512x64_c2_bm_bist        784.48 x 191.34  elevation rows
+u_rough      RM_IHPSG13_1P_512x64_c2_bm_bist        784.48 x 191.34  roughness codes and delayed P
+u_colsum0    RM_IHPSG13_2P_256x32_c2_bm_bist        702.83 x 136.97  column sums, low word
+u_colsum1    RM_IHPSG13_2P_256x32_c2_bm_bist        702.83 x 136.97  column sums, high word
+u_score      RM_IHPSG13_1P_256x32_c2_bm_bist        416.64 x 118.78  score history
+============ ====================================== =============== ==============================
 
 The five macros take 542,221 um2. Every write is a whole word, so the bit masks are tied high, which also takes
 them out of timing. A_DLY and B_DLY are tied to 1, as the macros' datasheet requires. During scan shift in test
@@ -223,14 +223,14 @@ the data from west to east: input and line buffer, column sums, window sums and 
 minimum filter, site list and outputs. The east pockets beside the rows (621 um north, 328 um south) hold the
 site list. Read data is captured in registers placed at each macro's pin edge.
 
-============ =============================================================================
+============ ==========================================================================================
 Edge         Pins
-============ =============================================================================
+============ ==========================================================================================
 west         lane_valid, lane_start, lane_data, cfg_*, within the band
 east         out_valid, out_data, site_valid, site_data, site_last, site_pop, within the band
 north        clk, rst_n, scan_enable, test_mode, scan_in, bist_*, at the gap between u_elev and u_rough
 south        scan_out, at the gap between u_colsum0 and u_colsum1
-============ =============================================================================
+============ ==========================================================================================
 
 Signals stay on Metal2 to Metal5. The grid uses Metal1 rails, Metal5 straps (horizontal, also crossing the
 macros' Metal4 supply pins) and TopMetal1 straps (vertical), which are the strip's supply pins.
@@ -302,9 +302,9 @@ The static IR-drop limit of 3% per rail is shared between the levels, since thei
 Budgets
 -------
 
-======================== ====================================================================================
+======================== =====================================================================================
 Item                     Plan
-======================== ====================================================================================
+======================== =====================================================================================
 macro read               early macro clock; capture register at the pins
 site-list insertion      score and spacing compares against every entry, then select, then register, in one
                          cycle, within about 6 ns at the slow corner without four-input gates
@@ -314,4 +314,4 @@ cells                    strip 16,000 each, top 9,000; LIST_DEPTH 9 set from the
 IR drop                  3% in total, of which the strip takes 2.0% and the top 1.0%
 throughput               8 + 78,624 + 2,400 = 81,032 cycles, 0.687 ms per frame at the minimum gap
 latency                  1,884 cycles plus the pipeline depth, against 15 x 156 + 40 = 2,380
-======================== ====================================================================================
+======================== =====================================================================================

@@ -45,6 +45,9 @@ that gave them; the sign-off figures of the strip are in [runs/strip_to_gds.rst]
 - The engine's timing against the strips uses the strip's views from the signed-off database; flat timing
   across the hierarchy, the scan shift simulation through all four strips and the engine's hold-cell share
   need the routed engine.
+- The review cases still pending are DR-5 (scan shift through all four strips, which needs the routed engine
+  netlist) and SR-6 (the engine's port timing with its tree's insertion delay at both corners, which needs
+  the routed engine); see [doc/design_review.rst](doc/design_review.rst).
 - Scan chains are ordered by placement, not yet along the clock tree's leaves.
 - At the fast corner the macro clock advance is 0.30 to 0.52 ns against the planned 0.45 ns; hold repair
   covers the rest and the macro-pin hold check passes.
