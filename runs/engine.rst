@@ -42,3 +42,16 @@ Usage was 22% overall, and the 2,613 congested cells all lay between x = 1,900 a
 2,000 um, at the east end of the middle channels. The nets named there were the merge's compare nets and the
 leaf clock nets of the registers around them: the 100 um east margin could not hold ``site_merge`` and
 ``output_framer``, and the placer spread them into the channels. The east margin is now 250 um (ER3).
+
+With 300 um west and 250 um east (ER3) the global route closed with no overflow and 14% usage::
+
+    Metal2          446230         92501           20.73%             0 /  0 /  0
+    Metal3          398333         64639           16.23%             0 /  0 /  0
+    Total          2043287        291213           14.25%             0 /  0 /  0
+
+On global-route parasitics, hold then failed at 766 endpoints, worst -0.821 ns at ``u_strip3/lane_data[8]``:
+the lane stages launch from registers whose clock the tree set late to meet the strips' insertion delay, and
+the long west-margin wires to strip 3 make the data fast relative to that. The repair was still running
+(single-threaded, over 15 minutes) when this record was written, so ER3 has no detailed routing, GDS or
+sign-off yet. A lane stage clocked from the strips' own early branch, or an extra stage beside each strip,
+would take this out of hold repair; neither has been tried.

@@ -43,6 +43,7 @@ ET2   engine       clock tree       f088d72  +0.22          0.00      +0.03    .
 ER2   engine       route            f088d72  failed         .         .        2,703    .      .             engine
 E6    engine       placement, func  f088d72^ +0.30          0.00      +0.07    .        .      .             engine
 ET3   engine       clock tree       f088d72^ +0.40          0.00      +0.03    .        .      .             engine
+ER3   engine       global route     a1c4235  .              .         -0.821   0        .      .             engine
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
 
 SO1 and SO2 take WNS and hold from sign-off's extracted timing over both modes and three corners; the DRC
