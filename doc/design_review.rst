@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice by reviewers who had no part in it and got only the requirements and the plan.
-Each row is a case that failed on the plan, with the fix that went into the specification and the bench run
-or flow run that covers it. Bench runs are named by their case (``+case=NAME``).
+The plan went through two reviews, each working only from the requirements and the plan. Each row is a case
+that failed on the plan, with the fix that went into the specification and the bench run or flow run that
+covers it. Bench runs are named by their case (``+case=NAME``).
 
 First review
 ------------
