@@ -38,8 +38,8 @@ that gave them; the sign-off figures of the strip are in [runs/strip_to_gds.rst]
 
 ## Open items
 
-- `hazard_engine` has been placed and its clock tree built, but its routing, GDS and whole sign-off run are
-  still open. Its first two global routes overflowed, in the west margin and then at the east ends of the
+- `hazard_engine` has been placed and its clock tree built, but its routing, GDS, hand-off views and
+  whole sign-off run are still open. Its first two global routes overflowed, in the west margin and then at the east ends of the
   channels; with margins of 300 um west and 250 um east the third closed with no overflow, but hold on the
   lane inputs of the strips failed by up to 0.821 ns on its wires and its repair had not finished (see
   [runs/engine.rst](runs/engine.rst)).
