@@ -38,10 +38,17 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $macro_pins] SRAM clock pins on their own branch"
 
 # Register tree
-# The library's fanout limit of 8 binds the tree too, so leaves take clusters of eight at most.
-clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+# The library's fanout limit of 8 binds the tree too, so leaves take clusters of eight at most. A level
+# whose floorplan the tree builder cannot see names a script of its own in CLOCK_TREE, which lays out the
+# trunk and calls the builder with these settings on the trunk's region nets.
+set cts_args {-root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 150 -repair_clock_nets
+  -distance_between_buffers 150 -repair_clock_nets}
+if {[info exists ::env(CLOCK_TREE)]} {
+  source $::env(CLOCK_TREE)
+} else {
+  clock_tree_synthesis {*}$cts_args
+}
 
 # SRAM branch
 # One buffer at the root drives a buffer beside each SRAM's clock pins.
@@ -87,6 +94,10 @@ if {[llength $macro_pins] > 0} {
     $leaf setPlacementStatus PLACED
   }
 }
+
+# Scan chains along the leaves
+source $stages/scan_order.tcl
+
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

@@ -73,8 +73,10 @@ set_io_pin_constraint -pin_names [get_ports {elev_tvalid elev_tlast elev_tuser}]
   -region [format "left:%.2f-%.2f" [expr {$middle - 20}] [expr {$middle + 20}]]
 set_io_pin_constraint -pin_names [get_ports score_*] \
   -region [format "right:%.2f-%.2f" [expr {$middle - 80}] [expr {$middle + 80}]]
-set_io_pin_constraint -pin_names [get_ports {clk rst_n scan_enable test_mode scan_in* scan_out* bist_*}] \
+set_io_pin_constraint -pin_names [get_ports {rst_n scan_enable test_mode scan_in* scan_out* bist_*}] \
   -region [format "top:%.2f-%.2f" [expr {$west_margin + 700}] [expr {$west_margin + 900}]]
+# The clock enters over the west margin, where its spine runs south (engine_clock.tcl).
+set_io_pin_constraint -pin_names [get_ports clk] -region [format "top:%.2f-%.2f" 140.0 160.0]
 place_pins -hor_layers {Metal3 Metal5} -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
 
 # Ties

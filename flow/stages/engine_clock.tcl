@@ -1,0 +1,289 @@
+# hazard_engine clock tree: spine in the west margin, channel branches, one tree per region
+
+# The strips block Metal1 to TopMetal1, and the tree builder lays its nets across them as if they were
+# open: on global-route wires that cost up to 1.5 ns and a 2.5 ns slew at a strip's pin. So the trunk is
+# laid out here, down the margin and along the channels, and the builder only grows trees inside regions
+# that need no detour. Each region's root is then padded until its registers meet the strips' own
+# registers, which sit one view insertion delay (max_clock_tree_path) behind the strips' pins.
+# cts.tcl sources this file in place of its clock_tree_synthesis call.
+
+set clock_dbu $dbu
+set trunk_master [$db findMaster sg13g2_buf_8]
+set pad_master [$db findMaster sg13g2_buf_4]
+# Longest trunk wire between two buffers, um
+set trunk_step 450.0
+# x of the spine in the west margin, um
+set spine_x 150.0
+
+proc clock_um {value} {
+  return [expr {int(round($value * $::clock_dbu))}]
+}
+
+# One trunk buffer at (x, y) um, fed from parent_net; returns its output net
+proc clock_node {name master x y parent_net} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_clk"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $parent_net
+  [$inst findITerm X] connect $net
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {[clock_um $x] - $width / 2}] [clock_um $y]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+
+# Buffers along a Manhattan path of points (um), one at least every trunk_step and one at the end
+proc clock_path {name points parent_net} {
+  set net $parent_net
+  set index 0
+  lassign [lindex $points 0] x0 y0
+  foreach point [lrange $points 1 end] {
+    lassign $point x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    if {$length == 0} {
+      continue
+    }
+    set count [expr {max(1, int(ceil($length / $::trunk_step)))}]
+    for {set step 1} {$step <= $count} {incr step} {
+      set x [expr {$x0 + ($x1 - $x0) * $step / double($count)}]
+      set y [expr {$y0 + ($y1 - $y0) * $step / double($count)}]
+      set net [clock_node "${name}_$index" $::trunk_master $x $y $net]
+      incr index
+    }
+    set x0 $x1
+    set y0 $y1
+  }
+  return $net
+}
+
+# Sinks by region
+# A register west or east of the strips belongs to that margin, one between the strips to the channel
+# whose strip lies below it, and one below strip 3 to the south. Each strip's pin is a region of its
+# own: in one tree with the channel's registers the builder clocked the pin 0.14 ns ahead of them
+# instead of the strip's 1.39 ns.
+set strips {}
+for {set index 0} {$index < 4} {incr index} {
+  lappend strips [$block findInst u_strip$index]
+}
+set strip_west [[[lindex $strips 0] getBBox] xMin]
+set strip_east [[[lindex $strips 0] getBBox] xMax]
+set regions [dict create]
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set name [$inst getName]
+  if {[regexp {^u_strip([0-3])$} $name -> index]} {
+    dict lappend regions strip$index $iterm
+    continue
+  }
+  if {![[$inst getMaster] isSequential]} {
+    error "clock: $name ([[$inst getMaster] getName]) on the port net is not a register"
+  }
+  lassign [$iterm getAvgXY] found x y
+  if {$x < $strip_west} {
+    set region west
+  } elseif {$x > $strip_east} {
+    set region east
+  } else {
+    set region south
+    for {set index 0} {$index < 4} {incr index} {
+      if {$y >= [[[lindex $strips $index] getBBox] yMax]} {
+        set region channel$index
+        break
+      }
+    }
+  }
+  dict lappend regions $region $iterm
+}
+foreach region [lsort [dict keys $regions]] {
+  puts "clock: region $region, [llength [dict get $regions $region]] sinks"
+}
+
+# Trunk
+set die [$block getDieArea]
+set die_top [expr {[$die yMax] / double($dbu)}]
+set die_east [expr {[$die xMax] / double($dbu)}]
+set port_box [[$block findBTerm clk] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+set entry_y [expr {$die_top - 20.0}]
+set tap_y {}
+foreach strip $strips {
+  lappend tap_y [expr {[[$strip getBBox] yMax] / double($dbu) + 15.0}]
+}
+set upper_y [expr {([lindex $tap_y 0] + [lindex $tap_y 1]) / 2.0}]
+set lower_y [expr {([lindex $tap_y 2] + [lindex $tap_y 3]) / 2.0}]
+set root_y [expr {($upper_y + $lower_y) / 2.0}]
+
+# The port net keeps one load, the first trunk buffer beside the port.
+foreach iterm [$clock_net getITerms] {
+  $iterm disconnect
+}
+set root_net [clock_path clk_trunk_root [list [list $port_x $die_top] [list $port_x $entry_y] \
+  [list $spine_x $entry_y] [list $spine_x $root_y]] $clock_net]
+set upper_net [clock_path clk_trunk_upper [list [list $spine_x $root_y] [list $spine_x $upper_y]] $root_net]
+set lower_net [clock_path clk_trunk_lower [list [list $spine_x $root_y] [list $spine_x $lower_y]] $root_net]
+
+# Region taps: each is a buffer whose output net the tree builder takes as a root.
+# tap_parent: the net that feeds the tap, so that padding can go in between.
+set tap_parent [dict create]
+set tap_point [dict create]
+for {set index 0} {$index < 4} {incr index} {
+  set from [expr {$index < 2 ? $upper_net : $lower_net}]
+  set from_y [expr {$index < 2 ? $upper_y : $lower_y}]
+  set y [lindex $tap_y $index]
+  # The last buffer of the path is the tap; the path up to it feeds it.
+  set length [expr {abs($y - $from_y)}]
+  if {$length > $trunk_step} {
+    set from [clock_path clk_trunk_strip${index} [list [list $spine_x $from_y] [list $spine_x [expr {($y + $from_y) / 2.0}]]] $from]
+  }
+  foreach region [list strip$index channel$index] {
+    dict set tap_parent $region $from
+    dict set tap_point $region [list $spine_x $y]
+  }
+}
+dict set tap_parent west $root_net
+dict set tap_point west [list [expr {$spine_x + 10.0}] $root_y]
+set east_x [expr {($strip_east / double($dbu) + $die_east) / 2.0}]
+set east_y [lindex $tap_y 2]
+set east_feed [clock_path clk_trunk_east [list [list $spine_x $root_y] [list $spine_x $east_y] \
+  [list [expr {$east_x - 60.0}] $east_y]] $root_net]
+dict set tap_parent east $east_feed
+dict set tap_point east [list $east_x $east_y]
+if {[dict exists $regions south]} {
+  set south_y [expr {[[[lindex $strips 3] getBBox] yMin] / double($dbu) / 2.0}]
+  set south_feed [clock_path clk_trunk_south [list [list $spine_x $lower_y] [list $spine_x $south_y]] $lower_net]
+  dict set tap_parent south $south_feed
+  dict set tap_point south [list [expr {$spine_x + 10.0}] $south_y]
+}
+
+set region_nets {}
+dict for {region sinks} $regions {
+  lassign [dict get $tap_point $region] x y
+  set net [clock_node clk_tap_$region $trunk_master $x $y [dict get $tap_parent $region]]
+  foreach iterm $sinks {
+    $iterm connect $net
+  }
+  lappend region_nets [$net getName]
+}
+detailed_placement
+
+# Region trees
+clock_tree_synthesis {*}$cts_args -clk_nets $region_nets
+
+# Repeaters to moved taps
+# The tree builder moves a root towards its sinks, up to 1.3 mm along a channel in the first try, and
+# leaves the wire from the trunk unbuffered. Such a tap is fed again along the channel from its planned
+# point.
+dict for {region sinks} $regions {
+  set tap [$block findInst clk_tap_$region]
+  lassign [$tap getLocation] x y
+  set x [expr {$x / double($dbu)}]
+  set y [expr {$y / double($dbu)}]
+  lassign [dict get $tap_point $region] planned_x planned_y
+  if {abs($x - $planned_x) + abs($y - $planned_y) > $trunk_step / 2.0} {
+    set input [$tap findITerm A]
+    set parent [$input getNet]
+    $input disconnect
+    $input connect [clock_path clk_feed_$region [list [list $planned_x $planned_y] [list $x $planned_y] \
+      [list $x $y]] $parent]
+    puts [format "clock: tap %s moved to %.1f %.1f, fed along the channel" $region $x $y]
+  }
+}
+
+# Padding
+# The target is the latest of the strips' register arrivals (pin arrival plus the view's insertion delay)
+# and the regions' mean register arrivals, at the slow corner, taken once before any padding. Each region
+# whose mean falls short by more than half a pad buffer's delay gets one more pad ahead of its tap, until
+# every region sits within half a pad of the target.
+set view_file [open $::env(STRIP_LIB_SLOW)]
+set view_text [read $view_file]
+close $view_file
+if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view_text -> strip_insertion]} {
+  error "clock: no max_clock_tree_path in $::env(STRIP_LIB_SLOW)"
+}
+puts "clock: strip insertion delay $strip_insertion ns at the slow corner"
+
+set_propagated_clock [all_clocks]
+proc clock_region_arrival {region} {
+  set total 0.0
+  set count 0
+  foreach iterm [dict get $::regions $region] {
+    set inst [$iterm getInst]
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "clock: no timing pin for [$inst getName]"
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[regexp {^u_strip[0-3]$} [$inst getName]]} {
+      set arrival [expr {$arrival + $::strip_insertion}]
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+proc clock_pad {region} {
+  set tap [$::block findInst clk_tap_$region]
+  set input [[$tap findITerm A] getNet]
+  set count 0
+  while {[$::block findInst clk_pad_${region}_$count] ne "NULL"} {
+    incr count
+  }
+  set pad [odb::dbInst_create $::block $::pad_master clk_pad_${region}_$count]
+  set net [odb::dbNet_create $::block clk_pad_${region}_${count}_clk]
+  $net setSigType CLOCK
+  [$tap findITerm A] disconnect
+  [$pad findITerm A] connect $input
+  [$pad findITerm X] connect $net
+  [$tap findITerm A] connect $net
+  lassign [$tap getLocation] x y
+  $pad setLocation [expr {$x - (1 + $count % 4) * [clock_um 6.0]}] [expr {$y + ($count / 4) * [clock_um 3.78]}]
+  $pad setPlacementStatus PLACED
+}
+
+# A pad buffer adds about 0.13 ns at the slow corner; the figure is measured on the first pads.
+set pad_delay 0.13
+set previous [dict create]
+for {set round 0} {$round < 40} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [dict create]
+  foreach region [dict keys $regions] {
+    dict set arrivals $region [clock_region_arrival $region]
+  }
+  if {$round == 0} {
+    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  }
+  if {$round == 1} {
+    set steps {}
+    dict for {region arrival} $previous {
+      set step [expr {[dict get $arrivals $region] - $arrival}]
+      if {$step > 0.02} {
+        lappend steps $step
+      }
+    }
+    if {[llength $steps] > 0} {
+      set pad_delay [tcl::mathfunc::min {*}$steps]
+    }
+  }
+  set short {}
+  set previous [dict create]
+  dict for {region arrival} $arrivals {
+    if {$target - $arrival > $pad_delay / 2.0} {
+      lappend short $region
+      dict set previous $region $arrival
+    }
+  }
+  puts [format "clock: round %d, target %.3f ns, pad %.3f ns, %s" $round $target $pad_delay \
+    [join [lmap {region arrival} $arrivals {format "%s %.3f" $region $arrival}] ", "]]
+  if {[llength $short] == 0} {
+    break
+  }
+  foreach region $short {
+    clock_pad $region
+  }
+}
+if {[llength $short] > 0} {
+  error "clock: padding did not converge: $short"
+}
+detailed_placement
