@@ -158,7 +158,7 @@ early: place-strip synth-top
 
 # Continuous integration, the README's test command
 .PHONY: ci
-ci: library check-cells-fails check-log-fails model-test function check-cells place-strip check-cells-placed check-floorplan check-floorplan-fails early
+ci: library check-cells-fails check-log-fails handoff-check-fails model-test function check-cells place-strip check-cells-placed check-floorplan check-floorplan-fails early
 
 # Strip views for the engine, one session a corner
 # Until the strip is routed, the views come from its placed database with estimated wires.
@@ -218,7 +218,7 @@ check-cells-placed: place-strip
 # Clock trees
 .PHONY: cts-strip
 cts-strip: place-strip
-	$(call stage,$(STRIP_PNR),4_cts,$(STAGES)/cts.tcl,$(STRIP_PNR)/3_place.odb flow/constraints/hazard_strip.sdc,$(STRIP_ENV))
+	$(call stage,$(STRIP_PNR),4_cts,$(STAGES)/cts.tcl,$(STRIP_PNR)/3_place.odb flow/constraints/hazard_strip.sdc $(STAGES)/scan_order.tcl,$(STRIP_ENV))
 
 # Routing
 .PHONY: route-strip
@@ -257,10 +257,10 @@ gds-strip: finish-strip
 # Engine clock tree, routing and stream
 .PHONY: cts-engine route-engine finish-engine gds-engine
 cts-engine: place-engine
-	$(call stage,$(ENGINE_PNR),4_cts,$(STAGES)/cts.tcl,$(ENGINE_PNR)/3_place.odb flow/constraints/hazard_engine.sdc,$(ENGINE_ENV))
+	$(call stage,$(ENGINE_PNR),4_cts,$(STAGES)/cts.tcl,$(ENGINE_PNR)/3_place.odb flow/constraints/hazard_engine.sdc $(STAGES)/engine_clock.tcl $(STAGES)/scan_order.tcl,$(ENGINE_ENV) CLOCK_TREE=$(CURDIR)/$(STAGES)/engine_clock.tcl)
 
 route-engine: cts-engine
-	$(call stage,$(ENGINE_PNR),5_route,$(STAGES)/route.tcl,$(ENGINE_PNR)/4_cts.odb flow/constraints/hazard_engine.sdc,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 METAL2_RESERVE=0.3)
+	$(call stage,$(ENGINE_PNR),5_route,$(STAGES)/route.tcl,$(ENGINE_PNR)/4_cts.odb flow/constraints/hazard_engine.sdc $(STAGES)/engine_diodes.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 METAL2_RESERVE=0.3 PRE_ROUTE=$(CURDIR)/$(STAGES)/engine_diodes.tcl)
 
 finish-engine: route-engine
 	$(call stage,$(ENGINE_PNR),6_finish,$(STAGES)/finish.tcl,$(ENGINE_PNR)/5_route.odb flow/constraints/hazard_engine.sdc,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5)
@@ -282,4 +282,6 @@ check-cells-final:
 	$(PYTHON) flow/library/check_cells.py build/hazard_strip/final.odb build/hazard_engine/final.odb
 
 signoff: signoff-strip signoff-engine
-	$(MAKE) check-cells-final project-checks
+	$(MAKE) check-cells-final project-checks handoff
+
+include flow/views.mk
