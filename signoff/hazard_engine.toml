@@ -1,6 +1,8 @@
 # hazard_engine sign-off: the top with its four hardened strips
 include = "signoff/hazard_engine.limits.toml"
 design = "designs/hazard_engine.json"
+# The flat decks read four strips and the top: every tool gets four times its time-out.
+patience = 4
 
 [files]
 synth = "build/hazard_engine/results/ihp-sg13g2/hazard_engine/base/1_2_yosys.v"

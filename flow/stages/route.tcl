@@ -24,6 +24,11 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 
+# Level's own steps before routing
+if {[info exists ::env(PRE_ROUTE)]} {
+  source $::env(PRE_ROUTE)
+}
+
 # Global route
 global_route -guide_file $out/5_route.guide -congestion_report_file $out/5_congestion.rpt -verbose
 write_db $out/5_1_global_route.odb
