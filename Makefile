@@ -235,16 +235,26 @@ KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/
 KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACRO_NAMES),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
 # The kit's memory layouts carry a few cells with no shapes (RM_IHPSG13_*P_BITKIT_16x2_*), which the
-# merge would otherwise count as missing layouts.
+# merge would otherwise count as missing layouts. The stream runs again only when what it merges has changed,
+# and the new GDS replaces the old one whole, since a sign-off run may be reading it.
 # $(1) level folder, $(2) design, $(3) extra LEFs, $(4) extra GDS
 define stream
-	$$PYTHON_EXE $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
-	  --output $(1)/pnr/klayout.lyt --lef-files $(KIT_LEFS) $(3) --reference-dir $(CURDIR)/$(1)/pnr \
-	  --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
-	cd $(1)/pnr && GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_.*' klayout -zz -rd design_name=$(2) -rd in_def=6_final.def -rd in_files="$(KIT_GDS) $(4)" \
-	  -rd seal_file="" -rd out_file=$(CURDIR)/$(1)/final.gds -rd tech_file=klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py > stream.log 2>&1 || { tail -20 stream.log; exit 1; }
-	cp $(1)/pnr/6_final.odb $(1)/final.odb
+	@hash=$$( (sha256sum $(1)/pnr/6_final.def $(1)/pnr/6_final.odb $(3) $(4) && echo "$(KIT_LEFS) $(KIT_GDS)") | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(1)/final.gds ] && [ -f $(1)/final.sha256 ] && [ "$$(cat $(1)/final.sha256)" = "$$hash" ]; then \
+	  echo "$(2) stream: inputs unchanged"; \
+	else \
+	  rm -f $(1)/final.sha256; \
+	  echo "$(2) stream: running def2stream"; \
+	  $$PYTHON_EXE $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
+	    --output $(1)/pnr/klayout.lyt --lef-files $(KIT_LEFS) $(3) --reference-dir $(CURDIR)/$(1)/pnr \
+	    --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map; \
+	  ( cd $(1)/pnr && GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_.*' klayout -zz -rd design_name=$(2) -rd in_def=6_final.def -rd in_files="$(KIT_GDS) $(4)" \
+	    -rd seal_file="" -rd out_file=$(CURDIR)/$(1)/final.new.gds -rd tech_file=klayout.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > stream.log 2>&1 ) || { tail -20 $(1)/pnr/stream.log; exit 1; }; \
+	  mv $(1)/final.new.gds $(1)/final.gds; \
+	  cp $(1)/pnr/6_final.odb $(1)/final.odb; \
+	  echo "$$hash" > $(1)/final.sha256; \
+	fi
 endef
 
 .PHONY: finish-strip gds-strip
