@@ -13,6 +13,8 @@ ifeq ($(CHECK_STAGE),6_final)
   STRIP_SPEF_fast ?= build/signoff/hazard_strip/parasitics/fast_1p32V_m40C.spef
   ENGINE_SPEF_slow ?= build/signoff/hazard_engine/parasitics/slow_1p08V_125C.spef
   ENGINE_SPEF_fast ?= build/signoff/hazard_engine/parasitics/fast_1p32V_m40C.spef
+  ENGINE_CHECK_NETLIST ?= build/hazard_engine/pnr/7_eco.v
+  ENGINE_CHECK_ODB ?= build/hazard_engine/pnr/7_eco.odb
 endif
 include flow/checks/checks.mk
 
@@ -184,10 +186,10 @@ floorplan-engine: views-strip synth-top
 	$(call stage,$(ENGINE_PNR),1_floorplan,$(STAGES)/engine_floorplan.tcl,$(call netlist,hazard_engine) flow/constraints/hazard_engine.sdc $(STAGES)/scan_replace.tcl $(ENGINE_VIEW_INPUTS),$(ENGINE_ENV))
 
 pdn-engine: floorplan-engine
-	$(call stage,$(ENGINE_PNR),2_pdn,$(STAGES)/engine_pdn.tcl,$(ENGINE_PNR)/1_floorplan.odb,$(ENGINE_ENV))
+	$(call stage,$(ENGINE_PNR),2_pdn,$(STAGES)/engine_pdn.tcl,$(ENGINE_PNR)/1_floorplan.odb $(ENGINE_VIEW_INPUTS),$(ENGINE_ENV))
 
 place-engine: pdn-engine
-	$(call stage,$(ENGINE_PNR),3_place,$(STAGES)/engine_place.tcl,$(ENGINE_PNR)/2_pdn.odb $(STAGES)/scan_stitch.tcl $(STAGES)/place_repair.tcl flow/constraints/hazard_engine.sdc,$(ENGINE_ENV))
+	$(call stage,$(ENGINE_PNR),3_place,$(STAGES)/engine_place.tcl,$(ENGINE_PNR)/2_pdn.odb $(STAGES)/scan_stitch.tcl $(STAGES)/place_repair.tcl flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS),$(ENGINE_ENV))
 
 # Layout pictures for the README and the run records
 .PHONY: images
@@ -237,9 +239,9 @@ KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(MACRO_
 # The kit's memory layouts carry a few cells with no shapes (RM_IHPSG13_*P_BITKIT_16x2_*), which the
 # merge would otherwise count as missing layouts. The stream runs again only when what it merges has changed,
 # and the new GDS replaces the old one whole, since a sign-off run may be reading it.
-# $(1) level folder, $(2) design, $(3) extra LEFs, $(4) extra GDS
+# $(1) level folder, $(2) design, $(3) extra LEFs, $(4) extra GDS, $(5) stage (6_final unless given)
 define stream
-	@hash=$$( (sha256sum $(1)/pnr/6_final.def $(1)/pnr/6_final.odb $(3) $(4) && echo "$(KIT_LEFS) $(KIT_GDS)") | sha256sum | cut -d' ' -f1 ); \
+	@hash=$$( (sha256sum $(1)/pnr/$(or $(5),6_final).def $(1)/pnr/$(or $(5),6_final).odb $(3) $(4) && echo "$(KIT_LEFS) $(KIT_GDS)") | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(1)/final.gds ] && [ -f $(1)/final.sha256 ] && [ "$$(cat $(1)/final.sha256)" = "$$hash" ]; then \
 	  echo "$(2) stream: inputs unchanged"; \
 	else \
@@ -248,11 +250,11 @@ define stream
 	  $$PYTHON_EXE $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt \
 	    --output $(1)/pnr/klayout.lyt --lef-files $(KIT_LEFS) $(3) --reference-dir $(CURDIR)/$(1)/pnr \
 	    --map-files $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map; \
-	  ( cd $(1)/pnr && GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_.*' klayout -zz -rd design_name=$(2) -rd in_def=6_final.def -rd in_files="$(KIT_GDS) $(4)" \
+	  ( cd $(1)/pnr && GDS_ALLOW_EMPTY='RM_IHPSG13_[12]P_BITKIT_16x2_.*' klayout -zz -rd design_name=$(2) -rd in_def=$(or $(5),6_final).def -rd in_files="$(KIT_GDS) $(4)" \
 	    -rd seal_file="" -rd out_file=$(CURDIR)/$(1)/final.new.gds -rd tech_file=klayout.lyt -rd layer_map="" \
 	    -r $(FLOW_HOME)/util/def2stream.py > stream.log 2>&1 ) || { tail -20 $(1)/pnr/stream.log; exit 1; }; \
 	  mv $(1)/final.new.gds $(1)/final.gds; \
-	  cp $(1)/pnr/6_final.odb $(1)/final.odb; \
+	  cp $(1)/pnr/$(or $(5),6_final).odb $(1)/final.odb; \
 	  echo "$$hash" > $(1)/final.sha256; \
 	fi
 endef
@@ -265,18 +267,22 @@ gds-strip: finish-strip
 	$(call stream,build/hazard_strip,hazard_strip,,)
 
 # Engine clock tree, routing and stream
-.PHONY: cts-engine route-engine finish-engine gds-engine
+.PHONY: cts-engine route-engine finish-engine eco-engine gds-engine
 cts-engine: place-engine
-	$(call stage,$(ENGINE_PNR),4_cts,$(STAGES)/cts.tcl,$(ENGINE_PNR)/3_place.odb flow/constraints/hazard_engine.sdc $(STAGES)/engine_clock.tcl $(STAGES)/scan_order.tcl,$(ENGINE_ENV) CLOCK_TREE=$(CURDIR)/$(STAGES)/engine_clock.tcl)
+	$(call stage,$(ENGINE_PNR),4_cts,$(STAGES)/cts.tcl,$(ENGINE_PNR)/3_place.odb flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/engine_clock.tcl $(STAGES)/clock_balance.tcl $(STAGES)/scan_order.tcl,$(ENGINE_ENV) CLOCK_TREE=$(CURDIR)/$(STAGES)/engine_clock.tcl)
 
 route-engine: cts-engine
-	$(call stage,$(ENGINE_PNR),5_route,$(STAGES)/route.tcl,$(ENGINE_PNR)/4_cts.odb flow/constraints/hazard_engine.sdc $(STAGES)/engine_diodes.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 METAL2_RESERVE=0.3 PRE_ROUTE=$(CURDIR)/$(STAGES)/engine_diodes.tcl)
+	$(call stage,$(ENGINE_PNR),5_route,$(STAGES)/route.tcl,$(ENGINE_PNR)/4_cts.odb flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/engine_diodes.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 METAL2_RESERVE=0.3 PRE_ROUTE=$(CURDIR)/$(STAGES)/engine_diodes.tcl)
 
 finish-engine: route-engine
-	$(call stage,$(ENGINE_PNR),6_finish,$(STAGES)/finish.tcl,$(ENGINE_PNR)/5_route.odb flow/constraints/hazard_engine.sdc,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5)
+	$(call stage,$(ENGINE_PNR),6_finish,$(STAGES)/finish.tcl,$(ENGINE_PNR)/5_route.odb flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS),$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5)
 
-gds-engine: finish-engine gds-strip
-	$(call stream,build/hazard_engine,hazard_engine,$(CURDIR)/$(STRIP_VIEWS)/hazard_strip.lef,$(CURDIR)/build/hazard_strip/final.gds)
+# Clock balance and hold on the extracted routes
+eco-engine: finish-engine
+	$(call stage,$(ENGINE_PNR),7_eco,$(STAGES)/engine_eco.tcl,$(ENGINE_PNR)/6_final.odb $(ENGINE_PNR)/6_final.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5)
+
+gds-engine: eco-engine gds-strip
+	$(call stream,build/hazard_engine,hazard_engine,$(CURDIR)/$(STRIP_VIEWS)/hazard_strip.lef,$(CURDIR)/build/hazard_strip/final.gds,7_eco)
 
 # Sign-off of both levels, strip first
 .PHONY: signoff-strip signoff-engine signoff

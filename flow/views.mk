@@ -5,7 +5,7 @@ HANDOFF := build/handoff
 
 # Engine views, one session a corner
 # ENGINE_VIEW_EXTRACT=0 estimates the wires instead, for a database that is not routed.
-ENGINE_VIEW_ODB ?= $(ENGINE_PNR)/6_final.odb
+ENGINE_VIEW_ODB ?= $(ENGINE_PNR)/7_eco.odb
 ENGINE_VIEW_EXTRACT ?= 1
 engine_view = $(call stage,$(ENGINE_PNR),6_views_$(1),$(STAGES)/engine_views.tcl,$(ENGINE_VIEW_ODB) \
   flow/constraints/hazard_engine.sdc $(STRIP_VIEWS)/hazard_strip.lef $(STRIP_VIEWS)/hazard_strip_$(1).lib,\
@@ -14,7 +14,7 @@ engine_view = $(call stage,$(ENGINE_PNR),6_views_$(1),$(STAGES)/engine_views.tcl
   STRIP_LIB=$(CURDIR)/$(STRIP_VIEWS)/hazard_strip_$(1).lib)
 
 .PHONY: views-engine
-views-engine: finish-engine views-strip
+views-engine: eco-engine views-strip
 	$(call engine_view,slow)
 	$(call engine_view,fast)
 	$(call engine_view,typ)

@@ -55,3 +55,62 @@ the long west-margin wires to strip 3 make the data fast relative to that. The r
 (single-threaded, over 15 minutes) when this record was written, so ER3 has no detailed routing, GDS or
 sign-off yet. A lane stage clocked from the strips' own early branch, or an extra stage beside each strip,
 would take this out of hold repair; neither has been tried.
+
+Clock trunk
+-----------
+
+The diagnosis of ER3 above was wrong. Reading the failing path on the global-route database showed that the
+launch was early, not the capture late: the clock reached ``u_strip3/clk`` at 5.71 ns (slow) with a 2.49 ns
+slew, while the tree builder had planned about 4.4 ns::
+
+    1.52    3.63 ^ clkbuf_0_clk/X (sg13g2_buf_8)
+    ...
+    1.38    5.71 ^ u_strip3/clk (hazard_strip)
+
+The builder places its buffers as if the strips were open ground, but the strips block Metal1 to TopMetal1.
+Its top nets ran from a channel to the next one across a strip (``delaybuf_0_clk`` at y = 2,468 um drove
+``clkbuf_0_clk`` at y = 1,690 um, with strip 1 between them), and the router took them round through the
+margins, 1 to 1.5 ns a net. The clock port sat at x = 1,188 um on the north edge, over strip 0, with the same
+result for the port's own net.
+
+We now lay out the trunk ourselves (``engine_clock.tcl``, called from the tree stage). The clock port moves
+over the west margin. A spine of ``sg13g2_buf_8`` runs down the west margin with a buffer every 450 um at
+most, split as a binary tree along the spine so that the four channel taps sit at the same depth. The tree
+builder then grows one tree per region, each on ground that needs no detour: the west margin (1,689
+registers), the east margin (640), the registers of each channel, and each strip's pin on its own. A strip's
+pin had to be a region of its own: in one tree with its channel's 25 registers the builder clocked the pin
+only 0.14 ns ahead of them instead of the 1.39 ns that the strip's view gives. The builder moves a region's
+root towards its sinks (1.0 to 1.3 mm along a channel) and leaves the wire from the trunk unbuffered, so such
+a root is fed again along its channel. Last, each region's root gets ``sg13g2_buf_4`` pads, one at a time,
+until its mean register arrival (a strip's pin arrival plus 1.39 ns) is within half a pad of the latest one
+at the slow corner. Run ET5 converged in ten rounds::
+
+    clock: round 0, target 3.839 ns, pad 0.130 ns, channel1 2.553, channel2 3.532, west 2.845, east 3.839, ...
+    clock: round 10, target 3.839 ns, pad 0.124 ns, channel1 3.855, channel2 3.790, west 3.896, east 3.839,
+      strip3 3.899, strip2 3.831, strip1 3.883, strip0 3.803
+
+Clock arrivals after ET5, placement wires (strip registers are the pin arrival plus the view's insertion delay,
+1.39 ns slow and 0.61 ns fast):
+
+============ ================== =================== ================== ==================
+Corner       Strip pins         Strip registers     West margin        East margin
+============ ================== =================== ================== ==================
+slow         2.41 to 2.50 ns    3.80 to 3.90 ns     3.79 to 4.17 ns    3.78 to 4.04 ns
+fast         1.12 to 1.19 ns    1.73 to 1.80 ns     1.54 to 1.79 ns    1.68 to 1.85 ns
+============ ================== =================== ================== ==================
+
+The scan chains are re-dealt along the clock leaves in the same stage (``scan_order.tcl``): in the engine
+the leaf changes along a chain fell from 125 to 193 to 38 to 42. Hold repair after the tree (shift with the
+scan controls free, then func) went from 766 endpoints at up to -0.821 ns on global-route wires (ER3) to:
+
+======================== =============== =============== ======================
+Run                      Hold endpoints  Hold buffers    Setup, hold after
+======================== =============== =============== ======================
+ET3, builder alone       .               945 to 2,023    +0.40, +0.03 ns
+ET4, pin with channel    236             833             +0.26, +0.03 ns
+ET5, trunk and regions   133             328             +0.27, +0.03 ns
+ER4, global route        131             207             +0.15, +0.03 ns
+======================== =============== =============== ======================
+
+ER4's global route closed with no overflow and 14.1% usage, as ER3. The 1,600 antenna diodes at the strips'
+pins and at the engine gates that the strips drive (``engine_diodes.tcl``) went in before it.

@@ -99,3 +99,73 @@ The routed strip (F1): the macros in yellow, the band between them and the east 
 R3 used 16.2% of the derated resources with no overflow::
 
     Total           835202        135618           16.24%             0 /  0 /  0
+
+Scan order along the clock leaves
+---------------------------------
+
+The chains were stitched by location at placement, before the tree existed, so consecutive flops often sat
+on different leaf buffers and shift paths needed hold buffers against the leaves' skew. After the tree the
+chains are now re-dealt by leaf (``scan_order.tcl``): the leaves are cut into eight lanes from north to
+south, the lanes are walked in the same serpentine as at placement with a leaf in place of a flop, and every
+chain keeps 414 flops, its entry buffer at ``scan_in`` and its end at ``scan_out``. The script traces every
+chain again after rewiring and stops on a broken or lost flop (tried on copies with one SCD cut and with one
+flop looped off its chain). Measured on the committed placement (T2 against T1):
+
+============================================ =============== ===============
+Figure                                       T1, by location T2, by leaf
+============================================ =============== ===============
+leaf changes along the eight chains          2,147           422
+shift hold repair, endpoints and buffers     67, 80          16, 18
+worst setup, hold after the tree (func)      +1.27, +0.01 ns +1.27, +0.03 ns
+scan wire, flop to flop                      64.3 mm         88.3 mm
+============================================ =============== ===============
+
+Of the twelve SCD pins still under 0.03 ns after the tree, five are the first flop of a chain (the path from
+``scan_in``) and seven are where a chain steps from the main tree onto the memory test's gated tree.
+
+Timing views without wires
+--------------------------
+
+``extract_parasitics`` fills the database only, and the timer reads parasitics from a SPEF file. The view
+sessions and the finishing stage had extracted and gone on timing without reading anything back, so their
+timing had no wires at all::
+
+    Found 23136 unannotated drivers.
+
+The Liberty views that the engine read up to this point were therefore too fast, and ``lane_start`` showed
+4 fF of pin load where the strip's wire adds 212 fF. Both scripts now write the extraction as SPEF and read
+it back (67 drivers stay unannotated: ports and ties). The views' insertion delay changed as follows:
+
+================================= ================ ================ ================
+``max_clock_tree_path`` (rise)    slow             typical          fast
+================================= ================ ================ ================
+without wires                     1.394 ns         .                0.608 ns
+with the extraction               1.692 ns         1.099 ns         0.764 ns
+sign-off's mean register arrival  1.774 ns         1.106 ns         0.737 ns
+================================= ================ ================ ================
+
+Sign-off extracts on its own, so SO1 and SO2 are not affected; the finishing stage's slack figures of F1 are
+(they carried no wire delay), and so is the engine's work before ET5 (see runs/engine.rst).
+
+Sign-off with the new chains
+----------------------------
+
+The strip was built again from the tree with the leaf order and run whole (SO3, commit 829c0f3). The
+database, DEF and GDS did not change when the finishing and view scripts were corrected afterwards::
+
+    PASS  slack        42 of 42 items passed, 93 s
+    PASS  lvs          12 of 12 items passed, 871 s
+    SIGNOFF PASS hazard_strip: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+================================= ================ ================ ================
+Figure (SO3)                      slow             typical          fast
+================================= ================ ================ ================
+setup slack, func                 +1.579 ns        +3.259 ns        +4.125 ns
+hold slack, func and shift        +0.226 ns        +0.122 ns        +0.056 ns
+setup slack, shift (40 ns)        +19.680 ns       +21.289 ns       +22.215 ns
+mean clock arrival                1.774 ns         1.106 ns         0.737 ns
+================================= ================ ================ ================
+
+Clock skew 0.263 ns, port skew 0.057 ns, clock slew 63 ps. Power 52.3 mW, static IR drop 0.047%. 22,516
+placed cells, 380,374 um2 of cell area, utilization 55.5%. 0 router and 0 DRC violations, LVS clean. Hold
+at the fast corner is 32 ps lower than in SO2 with 62 fewer shift hold buffers.

@@ -7,17 +7,13 @@
 # registers, which sit one view insertion delay (max_clock_tree_path) behind the strips' pins.
 # cts.tcl sources this file in place of its clock_tree_synthesis call.
 
+source [file join [file dirname [info script]] clock_balance.tcl]
 set clock_dbu $dbu
 set trunk_master [$db findMaster sg13g2_buf_8]
-set pad_master [$db findMaster sg13g2_buf_4]
 # Longest trunk wire between two buffers, um
 set trunk_step 450.0
 # x of the spine in the west margin, um
 set spine_x 150.0
-
-proc clock_um {value} {
-  return [expr {int(round($value * $::clock_dbu))}]
-}
 
 # One trunk buffer at (x, y) um, fed from parent_net; returns its output net
 proc clock_node {name master x y parent_net} {
@@ -191,99 +187,7 @@ dict for {region sinks} $regions {
 }
 
 # Padding
-# The target is the latest of the strips' register arrivals (pin arrival plus the view's insertion delay)
-# and the regions' mean register arrivals, at the slow corner, taken once before any padding. Each region
-# whose mean falls short by more than half a pad buffer's delay gets one more pad ahead of its tap, until
-# every region sits within half a pad of the target.
-set view_file [open $::env(STRIP_LIB_SLOW)]
-set view_text [read $view_file]
-close $view_file
-if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $view_text -> strip_insertion]} {
-  error "clock: no max_clock_tree_path in $::env(STRIP_LIB_SLOW)"
-}
-puts "clock: strip insertion delay $strip_insertion ns at the slow corner"
-
+# Placement wires misjudge the long trunk wires, so the ECO stage pads again on the extracted routes.
 set_propagated_clock [all_clocks]
-proc clock_region_arrival {region} {
-  set total 0.0
-  set count 0
-  foreach iterm [dict get $::regions $region] {
-    set inst [$iterm getInst]
-    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-    if {$pin eq "NULL" || $pin eq ""} {
-      error "clock: no timing pin for [$inst getName]"
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    if {[regexp {^u_strip[0-3]$} [$inst getName]]} {
-      set arrival [expr {$arrival + $::strip_insertion}]
-    }
-    set total [expr {$total + $arrival}]
-    incr count
-  }
-  return [expr {$total / $count}]
-}
-
-proc clock_pad {region} {
-  set tap [$::block findInst clk_tap_$region]
-  set input [[$tap findITerm A] getNet]
-  set count 0
-  while {[$::block findInst clk_pad_${region}_$count] ne "NULL"} {
-    incr count
-  }
-  set pad [odb::dbInst_create $::block $::pad_master clk_pad_${region}_$count]
-  set net [odb::dbNet_create $::block clk_pad_${region}_${count}_clk]
-  $net setSigType CLOCK
-  [$tap findITerm A] disconnect
-  [$pad findITerm A] connect $input
-  [$pad findITerm X] connect $net
-  [$tap findITerm A] connect $net
-  lassign [$tap getLocation] x y
-  $pad setLocation [expr {$x - (1 + $count % 4) * [clock_um 6.0]}] [expr {$y + ($count / 4) * [clock_um 3.78]}]
-  $pad setPlacementStatus PLACED
-}
-
-# A pad buffer adds about 0.13 ns at the slow corner; the figure is measured on the first pads.
-set pad_delay 0.13
-set previous [dict create]
-for {set round 0} {$round < 40} {incr round} {
-  estimate_parasitics -placement
-  set arrivals [dict create]
-  foreach region [dict keys $regions] {
-    dict set arrivals $region [clock_region_arrival $region]
-  }
-  if {$round == 0} {
-    set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-  }
-  if {$round == 1} {
-    set steps {}
-    dict for {region arrival} $previous {
-      set step [expr {[dict get $arrivals $region] - $arrival}]
-      if {$step > 0.02} {
-        lappend steps $step
-      }
-    }
-    if {[llength $steps] > 0} {
-      set pad_delay [tcl::mathfunc::min {*}$steps]
-    }
-  }
-  set short {}
-  set previous [dict create]
-  dict for {region arrival} $arrivals {
-    if {$target - $arrival > $pad_delay / 2.0} {
-      lappend short $region
-      dict set previous $region $arrival
-    }
-  }
-  puts [format "clock: round %d, target %.3f ns, pad %.3f ns, %s" $round $target $pad_delay \
-    [join [lmap {region arrival} $arrivals {format "%s %.3f" $region $arrival}] ", "]]
-  if {[llength $short] == 0} {
-    break
-  }
-  foreach region $short {
-    clock_pad $region
-  }
-}
-if {[llength $short] > 0} {
-  error "clock: padding did not converge: $short"
-}
+clock_balance $regions [clock_strip_insertion $::env(STRIP_LIB_SLOW)] {estimate_parasitics -placement}
 detailed_placement

@@ -32,11 +32,14 @@ if {$corner eq "slow"} {
 }
 
 # Parasitics
-# A routed database is extracted with the platform's rules, a placed one is estimated.
+# A routed database is extracted with the platform's rules, a placed one is estimated. extract_parasitics
+# only fills the database, so the timer reads the extraction back from the SPEF file.
 if {$::env(VIEW_EXTRACT)} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
   write_spef $out/views/hazard_engine_$corner.spef
+  read_spef $out/views/hazard_engine_$corner.spef
+  report_parasitic_annotation
 } else {
   estimate_parasitics -placement -spef_file $out/views/hazard_engine_$corner.spef
 }

@@ -37,8 +37,14 @@ write_def $out/6_final.def
 write_verilog $out/6_final.v
 
 # Extracted timing
+# extract_parasitics only fills the database, so the timer reads the extraction back from a SPEF file.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $out/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/6_final.spef
+}
+report_parasitic_annotation
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $out/6_final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $out/6_final_hold.rpt
 report_worst_slack -max

@@ -1,0 +1,146 @@
+# hazard_engine ECO on the routed database: clock regions padded again, hold repaired, nets rerouted
+
+set stages [file dirname [info script]]
+set out $::env(STAGE_OUT)
+source $stages/load.tcl
+foreach corner {slow fast} {
+  read_liberty -corner $corner $::env(STRIP_LIB_[string toupper $corner])
+}
+read_db $out/6_final.odb
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source $stages/clock_balance.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set_thread_count $::env(THREADS)
+set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER) -clock $::env(MIN_LAYER)-$::env(MAX_LAYER)
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+
+set block [ord::get_db_block]
+set clock_dbu [$block getDbUnitsPerMicron]
+
+# Extracted parasitics
+# The finishing stage's extraction is read from its SPEF file. Extracting here would rewrite the routes
+# in the database, which the detailed router then cannot read (DRT-1010 at the strips' pins).
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/6_final.spef
+}
+report_parasitic_annotation
+report_worst_slack -max
+report_worst_slack -min
+
+# Cells and connections before the edits
+remove_fillers
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+set connections [dict create]
+foreach net [$block getNets] {
+  dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+}
+global_route -start_incremental
+
+# Clock regions
+# On placement wires the tree stage judged the long trunk wires too slow against the extraction, which
+# left the east margin early. The regions are traced from their taps and padded again on the extracted
+# wires. A new pad's short net has no parasitics here, which the extraction at the end covers.
+set regions [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_tap_(.+)$} [$inst getName] -> region]} {
+    dict set regions $region [clock_region_sinks $region]
+  }
+}
+set pads [clock_balance $regions [clock_strip_insertion $::env(STRIP_LIB_SLOW)] {}]
+puts "eco: [llength $pads] clock pads"
+
+# Hold
+# Shift paths first with the scan controls free, then func, as in the earlier stages.
+set ::SIGNOFF_MODE flow
+unset_case_analysis [get_ports {scan_enable test_mode}]
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+set ::SIGNOFF_MODE func
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+
+# Legalization of the new cells only
+set locked {}
+foreach inst [$block getInsts] {
+  if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $existing [$inst getName]]} {
+    incr added
+  }
+}
+puts "eco: $added cells added"
+
+# Routes of the changed nets
+# A net whose pins changed loses its wires and is routed again.
+set rerouted 0
+foreach net [$block getNets] {
+  set pins [lsort [lmap iterm [$net getITerms] {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]]
+  set name [$net getName]
+  if {[dict exists $connections $name] && [dict get $connections $name] eq $pins} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets routed again"
+global_route -end_incremental
+detailed_route -output_drc $out/7_eco_drc.rpt -save_guide_updates -verbose 1
+
+# Antennas on the new routes
+set round 0
+while {[check_antennas] > 0 && $round < 5} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  detailed_route -output_drc $out/7_eco_drc.rpt -save_guide_updates -verbose 1
+  incr round
+}
+puts "eco: $round antenna rounds"
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+
+# Database before extraction
+write_db $out/7_eco.odb
+write_def $out/7_eco.def
+write_verilog $out/7_eco.v
+
+# Extracted timing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+write_spef $out/7_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/7_eco.spef
+}
+report_parasitic_annotation
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $out/7_eco_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $out/7_eco_hold.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
