@@ -198,6 +198,14 @@ images:
 	env IMAGE_ODB=$(CURDIR)/$(STRIP_PNR)/3_place.odb IMAGE_BOXES=$(CURDIR)/$(STRIP_PNR)/boxes.txt \
 	  openroad -exit -no_init flow/report/dump_boxes.tcl > $(STRIP_PNR)/boxes.log 2>&1
 	$$PYTHON_EXE flow/report/layout_image.py $(STRIP_PNR)/boxes.txt doc/images/hazard_strip_place.png 1200
+	env CONGESTION_ODB=$(CURDIR)/$(STRIP_PNR)/5_1_global_route.odb CONGESTION_GUIDE=$(CURDIR)/$(STRIP_PNR)/5_route.guide \
+	  CONGESTION_DATA=$(CURDIR)/$(STRIP_PNR)/congestion.txt CONGESTION_TILE=3 \
+	  openroad -exit -no_init -threads 4 flow/report/congestion_image.tcl > $(STRIP_PNR)/congestion.log 2>&1
+	$$PYTHON_EXE flow/report/congestion_image.py $(STRIP_PNR)/congestion.txt doc/images/hazard_strip_congestion.png 1400
+	$(PYTHON) flow/report/path_excerpts.py build/signoff/hazard_strip runs/paths
+	if [ -d build/signoff/hazard_engine/timing ]; then \
+	  $(PYTHON) flow/report/path_excerpts.py build/signoff/hazard_engine runs/paths; \
+	fi
 	if [ -f build/hazard_strip/final.gds ]; then \
 	  $$PYTHON_EXE flow/report/gds_image.py build/hazard_strip/final.gds $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp \
 	    doc/images/hazard_strip_routed.png 1200; \

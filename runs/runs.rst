@@ -2,9 +2,10 @@ Runs
 ====
 
 Every run that decided something, in order. Setup slack is at the slow corner with 5% OCV and 0.25 ns of
-uncertainty; before the clock tree, hold is with ideal clocks and only indicative. Placement runs read
-placement parasitics. No run has reached global routing, so overflow and DRC counts do not exist yet. Areas are
-standard-cell area without the macros unless marked.
+uncertainty, hold at the fast corner; before the clock tree, hold is with ideal clocks and only indicative.
+Placement and clock-tree runs read placement parasitics, route runs global-route parasitics, and finishing,
+ECO and sign-off runs extracted ones (F1 and EF1 excepted, see below). Areas are standard-cell area without
+the macros unless marked.
 
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
 Run   Level        Stage            Commit   WNS (ns)       TNS (ns)  Hold     Overflow DRC    Area (um2)    Record
@@ -44,10 +45,27 @@ ER2   engine       route            f088d72  failed         .         .        2
 E6    engine       placement, func  f088d72^ +0.30          0.00      +0.07    .        .      .             engine
 ET3   engine       clock tree       f088d72^ +0.40          0.00      +0.03    .        .      .             engine
 ER3   engine       global route     a1c4235  .              .         -0.821   0        .      .             engine
+T2    strip        clock tree       829c0f3  +1.27          0.00      +0.03    .        .      .             strip_to_gds
+R4    strip        route            829c0f3  +1.05          0.00      +0.03    0        0      .             strip_to_gds
+F2    strip        finish, extract  b3487a6  +1.57          0.00      +0.03    0        0      .             strip_to_gds
+SO3   strip        sign-off, whole  829c0f3  +1.579         0.00      +0.056   0        0      380,374       strip_to_gds
+E7    engine       placement, func  9854f78  +0.17          0.00      +0.07    .        .      .             engine
+ET4   engine       clock tree       9854f78  +0.26          0.00      +0.03    .        .      .             engine
+ET5   engine       clock tree       829c0f3  +0.27          0.00      +0.03    .        .      .             engine
+ER4   engine       route            829c0f3  +0.15          0.00      +0.03    0        0      .             engine
+EF1   engine       finish           829c0f3  (+3.69)        .         (-0.38)  0        0      .             engine
+EE0   engine       ECO, on EF1      b3487a6  +0.68          0.00      +0.05    0        0      .             engine
+E8    engine       placement, func  b3487a6  +0.54          0.00      +0.07    .        .      .             engine
+ET6   engine       clock tree       b3487a6  +0.19          0.00      +0.03    .        .      .             engine
+ER5   engine       route            b3487a6  +0.49          0.00      +0.03    0        .      .             engine
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
 
-SO1 and SO2 take WNS and hold from sign-off's extracted timing over both modes and three corners; the DRC
-column there counts the deck's markers. R3 and F1 count the router's violations. C1: coverage 99.6% of lines
+SO1 to SO3 take WNS and hold from sign-off's extracted timing over both modes and three corners; the DRC
+column there counts the deck's markers. Route and finish runs count the router's violations. F1 and EF1
+timed without wires: their extraction was never read back into the timer (see runs/strip_to_gds.rst), so
+their slack is in brackets and worth nothing. ET4 and ET5 balanced the engine's clock against the strip views
+of that time, which had no wires either. EE0 ran the ECO stage on EF1's database with the corrected views, as
+a trial of the script. C1: coverage 99.6% of lines
 and 98.7% of branches on 8c81c0c.
 
 Figures of the other runs:
