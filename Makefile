@@ -13,8 +13,8 @@ ifeq ($(CHECK_STAGE),6_final)
   STRIP_SPEF_fast ?= build/signoff/hazard_strip/parasitics/fast_1p32V_m40C.spef
   ENGINE_SPEF_slow ?= build/signoff/hazard_engine/parasitics/slow_1p08V_125C.spef
   ENGINE_SPEF_fast ?= build/signoff/hazard_engine/parasitics/fast_1p32V_m40C.spef
-  ENGINE_CHECK_NETLIST ?= build/hazard_engine/pnr/7_eco.v
-  ENGINE_CHECK_ODB ?= build/hazard_engine/pnr/7_eco.odb
+  ENGINE_CHECK_NETLIST ?= build/hazard_engine/pnr/8_eco.v
+  ENGINE_CHECK_ODB ?= build/hazard_engine/pnr/8_eco.odb
 endif
 include flow/checks/checks.mk
 
@@ -287,10 +287,11 @@ finish-engine: route-engine
 
 # Clock balance and hold on the extracted routes
 eco-engine: finish-engine
-	$(call stage,$(ENGINE_PNR),7_eco,$(STAGES)/engine_eco.tcl,$(ENGINE_PNR)/6_final.odb $(ENGINE_PNR)/6_final.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5)
+	$(call stage,$(ENGINE_PNR),7_eco,$(STAGES)/engine_eco.tcl,$(ENGINE_PNR)/6_final.odb $(ENGINE_PNR)/6_final.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=6_final ECO_TO=7_eco)
+	$(call stage,$(ENGINE_PNR),8_eco,$(STAGES)/engine_eco.tcl,$(ENGINE_PNR)/7_eco.odb $(ENGINE_PNR)/7_eco.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=7_eco ECO_TO=8_eco)
 
 gds-engine: eco-engine gds-strip
-	$(call stream,build/hazard_engine,hazard_engine,$(CURDIR)/$(STRIP_VIEWS)/hazard_strip.lef,$(CURDIR)/build/hazard_strip/final.gds,7_eco)
+	$(call stream,build/hazard_engine,hazard_engine,$(CURDIR)/$(STRIP_VIEWS)/hazard_strip.lef,$(CURDIR)/build/hazard_strip/final.gds,8_eco)
 
 # Sign-off of both levels, strip first
 .PHONY: signoff-strip signoff-engine signoff

@@ -114,3 +114,27 @@ ER4, global route        131             207             +0.15, +0.03 ns
 
 ER4's global route closed with no overflow and 14.1% usage, as ER3. The 1,600 antenna diodes at the strips'
 pins and at the engine gates that the strips drive (``engine_diodes.tcl``) went in before it.
+
+Views with wires, finishing and the ECO
+---------------------------------------
+
+ET4 and ET5 were balanced against strip views that had no wires (see runs/strip_to_gds.rst): their
+insertion delay was 1.39 ns at the slow corner where the routed strip has 1.69 ns, and their input pins showed
+a few fF where the strip's own wires add up to 0.2 pF. The engine's finishing stage had the same fault, so EF1's
+slack (+3.69 ns, -0.38 ns) came from a timer without wires. With the views and the finishing stage corrected
+the engine was built again from placement (E8 to EF2), with its stages now keyed by the content of the strip
+views they read.
+
+Read back from its SPEF, the extraction of the routed engine (EF2) gave setup +0.78 ns and hold -0.14 ns. The
+regions' clock arrivals had moved apart, because placement wires judge the long trunk wires too slow: the
+east margin's feed of seven buffers along 2.9 mm came out 0.42 ns earlier than the west margin's pads. The
+ECO stage (``engine_eco.tcl``) reads the finishing stage's SPEF, traces every region from its tap and pads the
+early ones again on the extracted wires, then repairs slew, load and hold and routes the changed nets again.
+Extracting inside the ECO session is avoided: it rewrites the routes in the database, and the detailed
+router then stops on them (``DRT-1010 Unsupported non-orthogonal wire`` at the strips' pins)::
+
+    clock: round 0, target 3.956 ns, pad 0.130 ns, channel2 3.836, channel1 3.917, strip0 3.595, strip1 3.651,
+      strip2 3.719, strip3 3.540, east 3.536, west 3.956
+    clock: round 3, target 3.956 ns, pad 0.108 ns, channel2 3.948, channel1 3.917, strip0 3.977, strip1 3.903,
+      strip2 3.955, strip3 3.920, east 3.916, west 3.956
+    eco: 14 clock pads

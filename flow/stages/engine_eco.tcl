@@ -1,12 +1,17 @@
 # hazard_engine ECO on the routed database: clock regions padded again, hold repaired, nets rerouted
 
+# ECO_FROM names the routed database and its SPEF, ECO_TO the stage written. A round's new nets have no
+# parasitics while it repairs, so a second round checks them on their own extraction.
+
 set stages [file dirname [info script]]
 set out $::env(STAGE_OUT)
 source $stages/load.tcl
 foreach corner {slow fast} {
   read_liberty -corner $corner $::env(STRIP_LIB_[string toupper $corner])
 }
-read_db $out/6_final.odb
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+read_db $out/$from.odb
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 source $stages/clock_balance.tcl
 set ::clock_tree_built 1
@@ -26,7 +31,7 @@ set clock_dbu [$block getDbUnitsPerMicron]
 # The finishing stage's extraction is read from its SPEF file. Extracting here would rewrite the routes
 # in the database, which the detailed router then cannot read (DRT-1010 at the strips' pins).
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/6_final.spef
+  read_spef -corner $corner $out/$from.spef
 }
 report_parasitic_annotation
 report_worst_slack -max
@@ -36,7 +41,7 @@ report_worst_slack -min
 remove_fillers
 set existing [dict create]
 foreach inst [$block getInsts] {
-  dict set existing [$inst getName] 1
+  dict set existing [$inst getName] [[$inst getMaster] getName]
 }
 set connections [dict create]
 foreach net [$block getNets] {
@@ -59,6 +64,12 @@ foreach inst [$block getInsts] {
 set pads [clock_balance $regions [clock_strip_insertion $::env(STRIP_LIB_SLOW)] {}]
 puts "eco: [llength $pads] clock pads"
 
+# Slew and load
+# Global-route wires understated the settings nets that run from the lane stages to all four strips:
+# extracted, 44 of their drivers exceeded 600 fF at the slow corner, where sign-off also scales the
+# capacitance by 1.12, hence the margins.
+repair_design -slew_margin 20 -cap_margin 20
+
 # Hold
 # Shift paths first with the scan controls free, then func, as in the earlier stages.
 set ::SIGNOFF_MODE flow
@@ -71,10 +82,12 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 
-# Legalization of the new cells only
+# Legalization of the new and resized cells only
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $existing $name] && [dict get $existing $name] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -85,22 +98,40 @@ foreach inst $locked {
 }
 check_placement -verbose
 set added 0
+set resized 0
 foreach inst [$block getInsts] {
-  if {![dict exists $existing [$inst getName]]} {
+  set name [$inst getName]
+  if {![dict exists $existing $name]} {
     incr added
+  } elseif {[dict get $existing $name] ne [[$inst getMaster] getName]} {
+    incr resized
   }
 }
-puts "eco: $added cells added"
+puts "eco: $added cells added, $resized resized"
 
 # Routes of the changed nets
-# A net whose pins changed loses its wires and is routed again.
+# A net whose pins changed or moved loses its wires and is routed again.
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $existing $name] && [dict get $existing $name] ne [[$inst getMaster] getName]} {
+    dict set moved $name 1
+  }
+}
 set rerouted 0
 foreach net [$block getNets] {
   set pins [lsort [lmap iterm [$net getITerms] {
     list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
   }]]
   set name [$net getName]
-  if {[dict exists $connections $name] && [dict get $connections $name] eq $pins} {
+  set shifted 0
+  foreach pin $pins {
+    if {[dict exists $moved [lindex $pin 0]]} {
+      set shifted 1
+      break
+    }
+  }
+  if {!$shifted && [dict exists $connections $name] && [dict get $connections $name] eq $pins} {
     continue
   }
   set wire [$net getWire]
@@ -111,13 +142,13 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $out/7_eco_drc.rpt -save_guide_updates -verbose 1
+detailed_route -output_drc $out/${to}_drc.rpt -save_guide_updates -verbose 1
 
 # Antennas on the new routes
 set round 0
 while {[check_antennas] > 0 && $round < 5} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  detailed_route -output_drc $out/7_eco_drc.rpt -save_guide_updates -verbose 1
+  detailed_route -output_drc $out/${to}_drc.rpt -save_guide_updates -verbose 1
   incr round
 }
 puts "eco: $round antenna rounds"
@@ -126,21 +157,22 @@ global_connect
 check_placement -verbose
 
 # Database before extraction
-write_db $out/7_eco.odb
-write_def $out/7_eco.def
-write_verilog $out/7_eco.v
+write_db $out/$to.odb
+write_def $out/$to.def
+write_verilog $out/$to.v
 
 # Extracted timing
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $out/7_eco.spef
+write_spef $out/$to.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/7_eco.spef
+  read_spef -corner $corner $out/$to.spef
 }
 report_parasitic_annotation
-report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $out/7_eco_setup.rpt
-report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $out/7_eco_hold.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $out/${to}_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -format full_clock_expanded > $out/${to}_hold.rpt
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_capacitance -max_slew -max_fanout -violators
 report_design_area

@@ -14,45 +14,48 @@ blue; pins dark red.*
 
 ## Targets and results
 
-`hazard_strip` gives **SIGNOFF PASS** (run SO2): every check of a whole `signoff` run passes. `hazard_engine`,
-the top, is **not signed off**: see the open items. Figures name the run in [runs/runs.rst](runs/runs.rst)
-that gave them; the sign-off figures of the strip are in [runs/strip_to_gds.rst](runs/strip_to_gds.rst).
+`hazard_strip` gives **SIGNOFF PASS** (run SO3). `hazard_engine`, the top with its four strips, was routed to
+GDS and run whole: its first run (SOE1) failed only the electrical check (44 settings nets over 600 fF, 12
+diode pins over the slew limit), which the second ECO round addresses; the verdict of the run on that database
+(SOE2) is given below. Figures name the run in [runs/runs.rst](runs/runs.rst) that gave them; the records are
+[runs/strip_to_gds.rst](runs/strip_to_gds.rst) and [runs/engine.rst](runs/engine.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | strip setup +1.567 ns (extracted, sign-off); engine +0.40 ns after its clock tree, estimated wires | SO2, ET3 |
-| hold at the fast corner, 50 ps uncertainty | met | strip +0.088 ns (sign-off) | SO2 |
-| scan shift | 25 MHz, own mode | strip `shift` at 40 ns: setup +19.7 ns, hold +0.088 ns; 8 chains stitched at both levels | SO2 |
-| input delay, west stream | 3.4 ns | in the engine SDC; met after the engine's clock tree, estimated wires | ET3 |
-| output delay, east stream | 4.2 ns | in the engine SDC; met after the engine's clock tree, estimated wires | ET3 |
-| latency, sample to score | at most 2,380 cycles, constant | 1,912 cycles, the same for every cell | B3, SO2 |
-| frame period at the minimum gap | about 0.7 ms (82,600 cycles at most) | 81,032 cycles, 0.686 ms | B3, SO2 |
-| approved cells only | every netlist | synthesized, placed and routed netlists pass | S5, P6, SO2 |
-| hold-fixing cells | under 10% of cell area per level | strip 0.18% | SO2 |
-| strip outline | 3:1 at 52% | core 2,231.5 x 744.7 um; 52.0% at the floorplan, 55.5% routed | SO2 |
-| strip layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5; rails Metal1, straps Metal5 over the macros and TopMetal1 | SO2 |
-| engine floorplan | strips north to south, channels at most 120 um | 60 um channels, 2,803 x 3,392 um | E6 |
-| static IR drop | 3% per rail (strip 2.0%, engine 1.0%) | strip 0.047% | SO2 |
-| cells | strip 16,000, engine 9,000 | strip 15,932 logic cells (LIST_DEPTH 9), engine 7,427 | SO2, S5 |
-| coverage, mutants | 90% lines and branches; 85% and 70% mutants | 99.4% lines, 98.9% branches; 26 of 30 and 18 of 20 | SO2, M3 |
+| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | strip setup +1.579 ns, engine +0.385 ns (sign-off, extracted) | SO3, SOE1 |
+| hold at the fast corner, 50 ps uncertainty | met | strip +0.056 ns, engine +0.071 ns (sign-off) | SO3, SOE1 |
+| scan shift | 25 MHz, own mode | `shift` at 40 ns: strip setup +19.68 ns, engine +18.26 ns, hold as in func; chains along the clock leaves | SO3, SOE1 |
+| input delay, west stream | 3.4 ns | met in sign-off at every corner | SOE1 |
+| output delay, east stream | 4.2 ns | met in sign-off at every corner | SOE1 |
+| latency, sample to score | at most 2,380 cycles, constant | 1,912 cycles, the same for every cell | B3, SO3 |
+| frame period at the minimum gap | about 0.7 ms (82,600 cycles at most) | 81,032 cycles, 0.686 ms | B3, SO3 |
+| approved cells only | every netlist | synthesized, placed and routed netlists of both levels pass | S5, SO3, SOE1 |
+| hold-fixing cells | under 10% of cell area per level | see the project checks below | checks |
+| strip outline | 3:1 at 52% | core 2,231.5 x 744.7 um; 52.0% at the floorplan, 55.5% routed | SO3 |
+| strip layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5; rails Metal1, straps Metal5 over the macros and TopMetal1 | SO3 |
+| engine floorplan | strips north to south, channels at most 120 um | 60 um channels, 2,803 x 3,392 um | SOE1 |
+| static IR drop | 3% per rail (strip 2.0%, engine 1.0%) | strip 0.047%, engine 0.965% | SO3, SOE1 |
+| DRC, LVS | clean | 0 and clean at both levels (the engine holds the strips as passed blocks in LVS) | SO3, SOE1 |
+| cells | strip 16,000, engine 9,000 | strip 15,932 logic cells (LIST_DEPTH 9), engine 7,419; 71,147 placed at all levels | SO3, SOE1 |
+| power on the workload | . | strip 52.3 mW, engine 231.3 mW with its four strips | SO3, SOE1 |
+| coverage, mutants | 90% lines and branches; 85% and 70% mutants | 99.4% lines, 98.9% branches; 26 of 30 and 18 of 20 | SO3, M3 |
+
+![hazard_strip congestion](doc/images/hazard_strip_congestion.png)
+
+*hazard_strip global-route demand over capacity per 21.6 um tile (run R4).*
 
 ## Open items
 
-- `hazard_engine` has been placed and its clock tree built, but its routing, GDS, hand-off views and
-  whole sign-off run are still open. Its first two global routes overflowed, in the west margin and then at the east ends of the
-  channels; with margins of 300 um west and 250 um east the third closed with no overflow, but hold on the
-  lane inputs of the strips failed by up to 0.821 ns on its wires and its repair had not finished (see
-  [runs/engine.rst](runs/engine.rst)).
-- The engine's timing against the strips uses the strip's views from the signed-off database; flat timing
-  across the hierarchy, the scan shift simulation through all four strips and the engine's hold-cell share
-  need the routed engine.
-- The review cases still pending are DR-5 (scan shift through all four strips, which needs the routed engine
-  netlist) and SR-6 (the engine's port timing with its tree's insertion delay at both corners, which needs
-  the routed engine); see [doc/design_review.rst](doc/design_review.rst).
-- Scan chains are ordered by placement, not yet along the clock tree's leaves.
-- At the fast corner the macro clock advance is 0.30 to 0.52 ns against the planned 0.45 ns; hold repair
-  covers the rest and the macro-pin hold check passes.
-- The CI run takes longer than the 20 minutes aimed at, mostly for the strip's synthesis and placement.
+- The engine's whole sign-off on the database of the second ECO round is listed under SOE2 in
+  [runs/engine.rst](runs/engine.rst); until it says PASS the engine is not signed off.
+- The engine's clock regions are balanced by pads twice: on placement wires at the tree, and again on the
+  extracted routes by the ECO, because placement and global-route wires misjudge the long trunk wires by 0.4 to
+  0.5 ns. A tree balanced on better wire estimates would need no second padding.
+- Global-route wires understated the settings nets from the lane stages to the four strips, so their load and
+  slew are repaired only in the ECO; the route stage's repair margins were not raised.
+- At the fast corner the strip's macro clock advance is 0.30 to 0.52 ns against the planned 0.45 ns; hold
+  repair covers the rest and the macro-pin hold check passes.
+- The hand-off SDC files source `/opt/signoff/sdc.tcl` for their port budgets; a receiver needs that file.
 
 ## Tools
 
@@ -72,7 +75,9 @@ It derives the library, checks that the cell-list, log and floorplan checks fail
 model's self-tests, runs `signoff` on the design, the bench and the mutants, synthesizes both levels, places the
 strip, holds it to the floorplan and scan targets, and runs `signoff --early` on both levels.
 
-Other targets: `make synth-strip`, `make place-strip`, `make views-strip`, `make place-engine`, `make images`.
+Other targets: `make synth-strip`, `make place-strip`, `make views-strip`, `make gds-strip`, `make gds-engine`
+(which ends with the engine's two ECO rounds), `make signoff` (both levels to GDS, both sign-off runs, the
+project's checks and the hand-off folders under `build/handoff/`), `make handoff`, `make images`.
 Build results go to `build/`, which may be a link to a cache folder; every stage runs again only when the
 content of its inputs changes.
 
