@@ -50,8 +50,8 @@ SR-4  serious  A bad first packet after reset left zero weights, so    Settings-
 SR-5  serious  bist_start one cycle after a packet started the test    stream_input alone grants the test, only when idle;   bench bist
                in the strips, which were still idle                    a packet wins a tie
 SR-6  serious  Port registers get the balanced tree's insertion        Output registers clocked from an early branch; port   placed and routed timing
-               delay, about 3 ns at slow; inputs then need 3 ns of     budgets timed with the tree's latency at both         of the top (pending)
-               hold buffers and outputs have 1 ns left                 corners
+               delay, about 3 ns at slow; inputs then need 3 ns of     budgets timed with the tree's latency at both         SOE1, budgets on the mean
+               hold buffers and outputs have 1 ns left                 corners                                               arrival; no early branch
 ===== ======== ====================================================== ===================================================== ===========================
 
 Rows marked pending have no result yet; the README's open items list them.

@@ -138,3 +138,43 @@ router then stops on them (``DRT-1010 Unsupported non-orthogonal wire`` at the s
     clock: round 3, target 3.956 ns, pad 0.108 ns, channel2 3.948, channel1 3.917, strip0 3.977, strip1 3.903,
       strip2 3.955, strip3 3.920, east 3.916, west 3.956
     eco: 14 clock pads
+
+The first round (EE1) added the 14 pads, inserted 16 hold buffers, and took hold from -0.14 to +0.05 ns with
+setup unchanged at +0.78 ns (extracted, nominal capacitance).
+
+First whole sign-off of the engine
+----------------------------------
+
+SOE1 ran on EE1 before load repair was part of the ECO. It passed 29 checks and failed one::
+
+    PASS  slack        39 of 39 items passed, 55 s
+    PASS  lvs          10 of 10 items passed, 1284 s
+    PASS  levels       1 of 1 items passed, 0 s
+    FAIL  electrical   11 of 19 items passed, 54 s
+        fail capacitance/func/slow_1p08V_125C: 44 pins over; worst u_lane_pipeline/cfg_stage[2][130]$_DFF_P_/Q
+          786.8 fF (at most 600)
+        fail slew/func/slow_1p08V_125C: 12 pins over; worst strip_diode_1599/A 2.818 ns (at most 2.507)
+    SIGNOFF FAIL hazard_engine (not signed off): 29 passed; failed: electrical
+
+================================= ================ ================ ================
+Figure (SOE1)                     slow             typical          fast
+================================= ================ ================ ================
+setup slack, func                 +0.385 ns        +2.435 ns        +3.377 ns
+hold slack, func and shift        +0.237 ns        +0.132 ns        +0.071 ns
+setup slack, shift (40 ns)        +18.263 ns       +20.512 ns       +21.827 ns
+mean clock arrival                3.852 ns         2.379 ns         1.575 ns
+================================= ================ ================ ================
+
+Clock skew 0.292 ns and port skew 0.183 ns over the engine's own registers, clock slew 130 ps. DRC 0, LVS
+clean with the strips as passed blocks, IR drop 0.965% against the engine's 1.0%, power 231.3 mW on the
+workload (209.3 mW of it in the four strips), 13,888 placed cells of the engine's own and 71,147 at all levels,
+utilization 76.5% with the strips counted as macros.
+
+The failing nets are the settings bits that each lane stage register drives into all four strips, 2.5 mm of
+wire and four strip pins. Global-route wires put them under the limit, so the route stage left them alone.
+The ECO now repairs slew and load with 20% margins (sign-off scales the slow corner's capacitance by 1.12). A
+round's new buffers have no parasitics while it repairs, and the first round's 60 buffers left 29 smaller
+misses on their own nets, so the ECO runs a second round (EE2) on the first round's extraction. On its first
+try the second round stopped in legalization (``DPL-0033``), because repair resized buffers of the first
+round that stayed locked in place; resized cells are now legalized with the new ones and their nets routed
+again.

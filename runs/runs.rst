@@ -57,7 +57,10 @@ EF1   engine       finish           829c0f3  (+3.69)        .         (-0.38)  0
 EE0   engine       ECO, on EF1      b3487a6  +0.68          0.00      +0.05    0        0      .             engine
 E8    engine       placement, func  b3487a6  +0.54          0.00      +0.07    .        .      .             engine
 ET6   engine       clock tree       b3487a6  +0.19          0.00      +0.03    .        .      .             engine
-ER5   engine       route            b3487a6  +0.49          0.00      +0.03    0        .      .             engine
+ER5   engine       route            b3487a6  +0.49          0.00      +0.03    0        0      .             engine
+EF2   engine       finish, extract  b3487a6  +0.78          0.00      -0.14    0        0      .             engine
+EE1   engine       ECO, round 1     b3487a6  +0.78          0.00      +0.05    0        0      .             engine
+SOE1  engine       sign-off, whole  b3487a6  +0.385         0.00      +0.071   0        0      255,533       engine
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
 
 SO1 to SO3 take WNS and hold from sign-off's extracted timing over both modes and three corners; the DRC

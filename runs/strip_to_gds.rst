@@ -145,7 +145,7 @@ sign-off's mean register arrival  1.774 ns         1.106 ns         0.737 ns
 ================================= ================ ================ ================
 
 Sign-off extracts on its own, so SO1 and SO2 are not affected; the finishing stage's slack figures of F1 are
-(they carried no wire delay), and so is the engine's work before ET5 (see runs/engine.rst).
+(they carried no wire delay), and so is the engine's work before E8 (see runs/engine.rst).
 
 Sign-off with the new chains
 ----------------------------

@@ -30,7 +30,7 @@ diode pins over the slew limit), which the second ECO round addresses; the verdi
 | latency, sample to score | at most 2,380 cycles, constant | 1,912 cycles, the same for every cell | B3, SO3 |
 | frame period at the minimum gap | about 0.7 ms (82,600 cycles at most) | 81,032 cycles, 0.686 ms | B3, SO3 |
 | approved cells only | every netlist | synthesized, placed and routed netlists of both levels pass | S5, SO3, SOE1 |
-| hold-fixing cells | under 10% of cell area per level | see the project checks below | checks |
+| hold-fixing cells | under 10% of cell area per level | strip 0.18% (SO2); the engine's share was not measured on EE2 | SO2 |
 | strip outline | 3:1 at 52% | core 2,231.5 x 744.7 um; 52.0% at the floorplan, 55.5% routed | SO3 |
 | strip layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5; rails Metal1, straps Metal5 over the macros and TopMetal1 | SO3 |
 | engine floorplan | strips north to south, channels at most 120 um | 60 um channels, 2,803 x 3,392 um | SOE1 |
@@ -46,8 +46,14 @@ diode pins over the slew limit), which the second ECO round addresses; the verdi
 
 ## Open items
 
-- The engine's whole sign-off on the database of the second ECO round is listed under SOE2 in
-  [runs/engine.rst](runs/engine.rst); until it says PASS the engine is not signed off.
+- The engine is not signed off. The second ECO round (EE2) cleared the settings-net loads, but its own
+  report still shows six slew misses (listed in `signoff/pending`): the `test_mode` port net reaches the four
+  strips without a buffer tree, because case analysis holds it constant and repair skips it (worst 3.67 ns
+  for 2.51 ns), and one net carries 13 diodes from antenna repair. Its whole sign-off run (SOE2) was started
+  on EE2 at the end of this session; its verdict is not recorded here.
+- The scan shift simulation through all four strips passes on the first ECO round's netlist (every chain of
+  1,961 or 1,962 flops shifts 0011 and random bits out in order); flat timing, the hold-cell share of the
+  engine and the cell-list check of the final engine netlist were not run on EE2.
 - The engine's clock regions are balanced by pads twice: on placement wires at the tree, and again on the
   extracted routes by the ECO, because placement and global-route wires misjudge the long trunk wires by 0.4 to
   0.5 ns. A tree balanced on better wire estimates would need no second padding.
