@@ -178,3 +178,19 @@ misses on their own nets, so the ECO runs a second round (EE2) on the first roun
 try the second round stopped in legalization (``DPL-0033``), because repair resized buffers of the first
 round that stayed locked in place; resized cells are now legalized with the new ones and their nets routed
 again.
+
+Second whole sign-off of the engine
+-----------------------------------
+
+SOE2 ran on the second ECO round (EE2: 15 cells added, 16 resized, 62 nets routed again, setup +0.78 ns and
+hold +0.04 ns extracted). The load misses are gone; six slew misses remain::
+
+    FAIL  electrical   13 of 19 items passed, 148 s
+        fail slew/func/slow_1p08V_125C: 6 pins over; worst strip_diode_1599/A 4.037 ns (at most 2.507)
+    PASS  drc          3 of 3 items passed, 2080 s
+    SIGNOFF FAIL hazard_engine (not signed off): 29 passed; failed: electrical
+
+Setup +0.386 ns and hold +0.071 ns over both modes and three corners, power 231.3 mW, cell area 256,460 um2.
+The misses sit on the ``test_mode`` port net, which reaches the four strips and their diodes unbuffered
+(case analysis holds it constant, so repair passes it by), and on one net that antenna repair loaded with
+13 diodes. A buffer tree on ``test_mode`` by insert_buffer, and diodes limited per net, were not tried.

@@ -46,11 +46,12 @@ diode pins over the slew limit), which the second ECO round addresses; the verdi
 
 ## Open items
 
-- The engine is not signed off. The second ECO round (EE2) cleared the settings-net loads, but its own
-  report still shows six slew misses (listed in `signoff/pending`): the `test_mode` port net reaches the four
-  strips without a buffer tree, because case analysis holds it constant and repair skips it (worst 3.67 ns
-  for 2.51 ns), and one net carries 13 diodes from antenna repair. Its whole sign-off run (SOE2) was started
-  on EE2 at the end of this session; its verdict is not recorded here.
+- The engine is not signed off. Its whole run on the second ECO round (SOE2, commit 4c5f957) passed 29
+  checks, DRC 0 and LVS among them, setup +0.386 ns and hold +0.071 ns, and failed electrical on slew alone:
+  the `test_mode` port net reaches the four strips without a buffer tree, because case analysis holds it
+  constant and repair skips it (worst 4.04 ns for 2.51 ns at slow, six pins), and one net carries 13 diodes
+  from antenna repair. The row in `signoff/pending` did not turn the verdict to OPEN; its key was not
+  checked against the tool's item names.
 - The scan shift simulation through all four strips passes on the first ECO round's netlist (every chain of
   1,961 or 1,962 flops shifts 0011 and random bits out in order); flat timing, the hold-cell share of the
   engine and the cell-list check of the final engine netlist were not run on EE2.
