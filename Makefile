@@ -65,8 +65,8 @@ define synthesize
 	  echo "$(1): synthesis inputs unchanged"; \
 	else \
 	  rm -f build/$(1)/synth.sha256; \
-	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	    WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(NUM_CORES) clean_synth do-yosys-canonicalize do-yosys; \
+	  $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	    WORK_HOME=$(CURDIR)/build/$(1) NUM_CORES=$(NUM_CORES) clean_synth do-yosys-canonicalize do-yosys && \
 	  echo "$$hash" > build/$(1)/synth.sha256; \
 	fi
 	$(PYTHON) flow/synthesis/synth_report.py $(call netlist,$(1)) --top $(1) \
