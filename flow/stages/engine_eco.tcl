@@ -67,15 +67,16 @@ puts "eco: [llength $pads] clock pads"
 # Slew and load
 # Global-route wires understated the settings nets that run from the lane stages to all four strips:
 # extracted, 44 of their drivers exceeded 600 fF at the slow corner, where sign-off also scales the
-# capacitance by 1.12, hence the margins.
-repair_design -slew_margin 20 -cap_margin 20
-
-# Hold
-# Shift paths first with the scan controls free, then func, as in the earlier stages.
+# capacitance by 1.12, hence the margins. The scan controls are free here: under the functional case
+# analysis repair passes their nets by (EE2 left the test_mode net at 4.04 ns of slew).
 set ::SIGNOFF_MODE flow
 unset_case_analysis [get_ports {scan_enable test_mode}]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+repair_design -slew_margin 20 -cap_margin 20
+
+# Hold
+# Shift paths first with the scan controls free, then func, as in the earlier stages.
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 set ::SIGNOFF_MODE func
 read_sdc $::env(SDC)
