@@ -307,6 +307,6 @@ check-cells-final:
 	$(PYTHON) flow/library/check_cells.py build/hazard_strip/final.odb build/hazard_engine/final.odb
 
 signoff: signoff-strip signoff-engine
-	$(MAKE) check-cells-final project-checks handoff
+	$(MAKE) check-cells-final project-checks flat-timing-annotation-fails handoff
 
 include flow/views.mk

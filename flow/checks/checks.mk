@@ -23,7 +23,7 @@ ENGINE_SPEF_fast ?= build/hazard_engine/pnr/$(CHECK_STAGE)_fast.spef
 FAILS_STAGE := 3_place
 PLACED_NETLISTS := build/hazard_engine/pnr/$(FAILS_STAGE).v build/hazard_strip/pnr/$(FAILS_STAGE).v
 
-.PHONY: scan-shift scan-shift-fails four-state four-state-fails flat-timing flat-timing-estimate flat-timing-fails \
+.PHONY: scan-shift scan-shift-fails four-state four-state-fails flat-timing flat-timing-estimate flat-timing-fails flat-timing-annotation-fails \
   hold-share hold-share-fails macro-hold macro-hold-fails project-checks project-checks-fails
 
 project-checks: scan-shift four-state flat-timing hold-share macro-hold
@@ -127,6 +127,18 @@ flat-timing-fails: $(PLACED_NETLISTS) $(call estimate_spefs,$(FAILS_STAGE))
 	  || ! grep -q '^  u_strip2/' $(CHECK_OUT)/flat_timing_fails/run.log; then \
 	  echo "flat_timing did not reject the engine with u_strip2 unclocked"; exit 1; fi; \
 	echo "flat_timing rejects the engine with u_strip2 unclocked, as it must"
+
+# The check must reject the final engine when one routed net has lost its parasitics. It needs the
+# extraction of a sign-off run, so it runs with the project checks, not in CI.
+flat-timing-annotation-fails:
+	@mkdir -p $(CHECK_OUT)/flat_timing_annotation_fails
+	awk '/^\*D_NET/ && !done {skip = 1} !skip {print} skip && /^\*END/ {skip = 0; done = 1}' $(ENGINE_SPEF_slow) \
+	  > $(CHECK_OUT)/flat_timing_annotation_fails/hazard_engine.spef
+	@status=0; $(call flat_session,func,slow,$(ENGINE_CHECK_NETLIST),$(STRIP_CHECK_NETLIST),$(CHECK_OUT)/flat_timing_annotation_fails/hazard_engine.spef,$(STRIP_SPEF_slow),CLOCK_TREE=1,$(CHECK_OUT)/flat_timing_annotation_fails/run.log) || status=$$?; \
+	grep '^flat_timing' $(CHECK_OUT)/flat_timing_annotation_fails/run.log || true; \
+	if [ $$status -ne 1 ] || ! grep -q 'FAIL, 1 loaded drivers without parasitics' $(CHECK_OUT)/flat_timing_annotation_fails/run.log; then \
+	  echo "flat_timing did not reject the engine SPEF with one net removed"; exit 1; fi; \
+	echo "flat_timing rejects the engine SPEF with one net removed, as it must"
 
 # Hold-fixing share of cell area
 # $(1) database, $(2) log

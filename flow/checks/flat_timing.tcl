@@ -52,21 +52,56 @@ foreach instance $instances {
   read_spef -path $instance $::env(STRIP_SPEF)
 }
 sta::with_output_to_variable annotation {
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
 }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   give_up "the parasitic annotation report was not read"
 }
-if {$bare + $partial > 0} {
-  sta::with_output_to_variable annotation {
-    report_parasitic_annotation -report_unannotated
+
+# Drivers without a load
+# Dummy clock loads, unused tie outputs and scan constants drive no pin, so there is no wire to extract.
+# They are counted apart; any other driver without parasitics fails.
+set floating 0
+set unloaded {}
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
   }
-  puts [join [lrange [split [string trim $annotation] "\n"] 0 20] "\n"]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  }
+  if {$pin eq ""} {
+    give_up "unannotated driver $name is not a pin of the design"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads 0
+  if {$net ne ""} {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction==input"] {
+      if {![get_property $load is_hierarchical]} {
+        incr loads
+      }
+    }
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction==output"]]
+  }
+  if {$loads == 0} {
+    incr floating
+  } else {
+    lappend unloaded $name
+  }
+}
+if {$floating + [llength $unloaded] != $bare + $partial && $partial == 0} {
+  give_up "the unannotated drivers were not all read ($floating + [llength $unloaded] of $bare)"
+}
+puts "$label: note: $floating drivers without a load have no wire and no parasitics"
+if {[llength $unloaded] + $partial > 0} {
+  puts [join [lrange $unloaded 0 20] "\n"]
   if {!$estimate} {
-    give_up "$bare drivers without parasitics and $partial with only part of their net"
+    give_up "[llength $unloaded] loaded drivers without parasitics and $partial with only part of their net"
   }
-  puts "$label: note: $bare drivers without parasitics and $partial with only part of their net"
+  puts "$label: note: [llength $unloaded] loaded drivers without parasitics and $partial with only part of their net"
 }
 
 # Constraints of the mode
