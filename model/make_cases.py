@@ -681,13 +681,19 @@ def superseded_terrain():
 
 def case_superseded():
     terrain, patches = superseded_terrain()
+    room = list_patches(0, LIST_ROOM)
+    chain = list_patches(0, LIST_CHAIN)
     stimulus = Source()
     begin(stimulus)
     stimulus.frame(model.encode_packet(SUPERSEDED), terrain.lanes())
+    stimulus.gap_to_next()
+    stimulus.frame(model.encode_packet(SITE_RULES), patch_terrain(room, 92).lanes())
+    stimulus.gap_to_next()
+    stimulus.frame(model.encode_packet(SITE_RULES), patch_terrain(chain, 93).lanes())
     finish(stimulus)
 
     def check(engine):
-        frame = engine.frames[0]
+        frame, second, third = engine.frames
         offset = strip_column(SUPERSEDED_STRIP, model.APRON)
         scores = [int(frame.scoring[SUPERSEDED_STRIP]["score"][row, column - strip_column(SUPERSEDED_STRIP, 0)])
                   for row, column in patches]
@@ -697,6 +703,33 @@ def case_superseded():
         isolated = (9, patches[-1][0], patches[-1][1] - offset + model.TILE_COLUMNS * SUPERSEDED_STRIP)
         assert isolated in frame.sites and len(frame.sites) == 4, frame.sites
         expect_status(frame, count=4, frame_count=1)
+
+        # Strip 0: the list is full, with superseded entries in places 4 and 8, when the last two candidates
+        # arrive. Both score no better than every entry, so each is kept only by taking the place of the
+        # last superseded entry.
+        for strip in range(model.STRIPS):
+            assert sorted(model.candidates(second.scoring[strip]["score"])) == strip_sites(room, strip), strip
+        arrivals = [(score, row, column - model.APRON) for row, column, score in LIST_ROOM]
+        close = [model.near(*site[1:], *arrivals[2][1:], SITE_RULES.spacing) for site in arrivals[:2]]
+        assert close == [False, True] and arrivals[1][0] > arrivals[2][0] > arrivals[0][0]
+        entries = model.strip_list(arrivals[:-2], SITE_RULES.spacing)
+        assert len(entries) == model.LIST_DEPTH
+        assert [i for i, entry in enumerate(entries) if entry.superseded] == [4, 8], entries
+        assert all(entry.score <= score for entry in entries for score, _, _ in arrivals[-2:])
+        assert [entry.superseded for entry in second.strip_entries[0]] == [False] * model.LIST_DEPTH
+        superseded = [(7, 30, 101 - model.APRON), (10, 84, 47 - model.APRON)]
+        kept = [site for site in sorted(arrivals, key=lambda site: site[0]) if site not in superseded]
+        assert second.sites == kept, second.sites
+        expect_status(second, count=model.LIST_DEPTH, frame_count=2)
+
+        # Strip 0 holds the whole chain at the end of the frame and presents only its last candidate.
+        for strip in range(model.STRIPS):
+            assert sorted(model.candidates(third.scoring[strip]["score"])) == strip_sites(chain, strip), strip
+        arrivals = [(score, row, column - model.APRON) for row, column, score in LIST_CHAIN]
+        assert [entry.superseded for entry in third.strip_entries[0]] == [False, True, True]
+        assert not model.near(*arrivals[0][1:], *arrivals[-1][1:], SITE_RULES.spacing)
+        assert third.sites == arrivals[-1:], third.sites
+        expect_status(third, count=1, frame_count=3)
     return stimulus, check
 
 
@@ -781,6 +814,17 @@ LIST_SHIFT = [(30, 20, 2), (30, 47, 3), (30, 74, 4), (30, 101, 5), (30, 128, 6),
 # candidate of score 4 near only the entry of score 5 in place 3 of the full list.
 LIST_MARKS = [(30, 20, 2), (30, 47, 3), (30, 74, 4), (30, 101, 6), (30, 128, 7),
               (57, 20, 8), (57, 47, 9), (57, 101, 10), (57, 128, 5), (83, 75, 9), (83, 128, 4)]
+
+
+# Arrival order of the second superseded frame, in strip 0 with spacing 27. The entry of score 7 is
+# superseded in place 1 by the 5 near it, and the 10 in the last place of the full list by the 9 near it.
+# Two far candidates of score 10 then arrive at the full list.
+LIST_ROOM = [(30, 20, 1), (30, 101, 7), (56, 126, 5), (57, 20, 2), (57, 47, 3), (57, 74, 8),
+             (84, 20, 8), (84, 47, 10), (110, 73, 9), (111, 20, 10), (111, 100, 10)]
+
+# Arrival order of the third superseded frame: each candidate is near the one before and supersedes it,
+# and the first and last are far apart, so the merge would keep the first if the strip presented it.
+LIST_CHAIN = [(30, 20, 5), (56, 45, 3), (82, 70, 1)]
 
 
 def minimum_chains(strip, row, code, offsets):
