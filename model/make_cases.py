@@ -531,11 +531,20 @@ def case_reset():
     stimulus.edit(packet + 3, reset_n=False)
     stimulus.idle(3000)
     stimulus.frame(model.encode_packet(DEFAULT, key=0x4845), realistic(64).lanes())
-    finish(stimulus)
+
+    # A reset in mid-row, while score bytes of tile columns leave, then no further frame.
+    stimulus.gap_to_next()
+    start = stimulus.length
+    late_cut = sample_cycle(start, 300, 100)
+    stimulus.frame(model.encode_packet(DEFAULT), realistic(65).lanes(),
+                   sample_limit=late_cut + 3 - start - model.PACKET_BEATS, pad=False)
+    for cycle in range(late_cut, late_cut + 3):
+        stimulus.edit(cycle, reset_n=False)
+    stimulus.idle(DRAIN_CYCLES + 100)
 
     def check(engine):
-        one, two, three = engine.frames
-        assert one.cut and not two.cut and not three.cut
+        one, two, three, four = engine.frames
+        assert one.cut and not two.cut and not three.cut and four.cut
         expect_status(two, count=len(two.sites), frame_count=1)
         expect_status(three, count=0, frame_count=1, bad_packet=1, no_settings=1, stray=1)
         assert (three.words[:-1] & np.uint64(model.MASK32) == np.uint64(model.MASK32)).all()
