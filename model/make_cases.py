@@ -836,6 +836,10 @@ LIST_ROOM = [(30, 20, 1), (30, 101, 7), (56, 126, 5), (57, 20, 2), (57, 47, 3), 
 LIST_CHAIN = [(30, 20, 5), (56, 45, 3), (82, 70, 1)]
 
 
+# Edge frame: a cell at strip column 140 of strip 0, whose 7 x 7 neighbourhood holds one lower cell, in
+# strip column 143. Strip 0 flags neither, and strip 1 flags the lower one.
+EDGE_PAIR = [(0, 60, 140, 0, 3), (0, 60, 143, 0, 2)]
+
 def minimum_chains(strip, row, code, offsets):
     """Chains that leave a cell one above the lowest score of its 7 x 7 neighbourhood, held by one cell.
 
@@ -863,6 +867,7 @@ def case_site_rules():
     chains += extra
     chain_cells += extra_cells
     close_range = dataclasses.replace(SITE_RULES, spacing=4)
+    edge_range = dataclasses.replace(SITE_RULES, spacing=3)
 
     stimulus = Source()
     begin(stimulus)
@@ -871,16 +876,18 @@ def case_site_rules():
     stimulus.frame(model.encode_packet(SITE_RULES), patch_terrain(marks, 112).lanes())
     stimulus.gap_to_next()
     stimulus.frame(model.encode_packet(close_range), patch_terrain(chains, 113).lanes())
+    stimulus.gap_to_next()
+    stimulus.frame(model.encode_packet(edge_range), patch_terrain(EDGE_PAIR, 114).lanes())
     finish(stimulus)
 
     def check(engine):
         minima = [patch for patch in chains if patch[4] == 0]
-        for number, (frame, patches) in enumerate(zip(engine.frames, (shift, marks, minima))):
+        for number, (frame, patches) in enumerate(zip(engine.frames[:3], (shift, marks, minima))):
             expect_status(frame, count=len(frame.sites), frame_count=number + 1)
             for strip in range(model.STRIPS):
                 found = model.candidates(frame.scoring[strip]["score"])
                 assert sorted(found) == strip_sites(patches, strip), (number, strip, found)
-        one, two, three = engine.frames
+        one, two, three, four = engine.frames
 
         # Strip 0: the list is full and rising when the best candidate arrives.
         arrivals = [(score, row, column - model.APRON) for row, column, score in LIST_SHIFT]
@@ -915,6 +922,22 @@ def case_site_rules():
                 readouts.append(model.strip_readout(model.strip_list(listed, close_range.spacing)))
             sites = model.merge(readouts, model.LIST_DEPTH, close_range.spacing)
             assert (score, row, model.TILE_COLUMNS * strip + column - model.APRON) in sites, (strip, row, column)
+
+        # Edge pair: the lower cell sits in strip 0's apron, where only strip 1 lists it. Strip 0 reads its
+        # score from footprints that reach strip column 154, whose column sums follow strip column 0's.
+        expect_status(four, count=1, frame_count=4)
+        (_, row, inner, _, _), (_, _, outer, _, _) = EDGE_PAIR
+        scores = four.scoring[0]["score"]
+        assert scores[row, inner] == 3 and scores[row, outer] == 2
+        assert not model.candidates(scores)
+        assert model.candidates(four.scoring[1]["score"]) == [(2, row, outer - model.TILE_COLUMNS - model.APRON)]
+        assert four.sites == [(2, row, outer - model.APRON)], four.sites
+        assert not four.scoring[0]["count"][:, 0].any() and four.scoring[0]["count"][row, 148] == model.WINDOW_CELLS
+        hidden = scores.copy()
+        hidden[row, outer] = model.UNSAFE
+        wrong = (3, row, inner - model.APRON)
+        assert model.candidates(hidden) == [wrong]
+        assert not model.near(*wrong[1:], *four.sites[0][1:], edge_range.spacing)
     return stimulus, check
 
 
