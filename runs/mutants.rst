@@ -21,3 +21,80 @@ The six survivors of M3 cannot be seen at any port:
   list readout did not expose them;
 - a memory test in one strip that ends early or skips its reads: with fault-free memories and the top waiting
   for all four strips, ``bist_done`` and ``bist_fail`` do not change.
+
+Sign-off 1.6
+------------
+
+The strip's own configuration draws its mutants from the strip's RTL and runs them through the engine's
+bench, with each mutant in all four strips. Under sign-off 1.6 that draw differs from the engine's. On
+078ff4c the strip (M4) passed with nine survivors:
+
+.. code-block:: text
+
+   all      90 % (at least 85), 27 of 30 caught (2 others proved equivalent, 1 set aside)
+   control  70 % (at least 70), 14 of 20 caught (5 others proved equivalent, 1 set aside)
+
+Five of them were gaps in the cases. The only reset in mid-frame fell at sample (200, 50), when the score
+register held column 14, so an out_valid that follows the held column instead of score_valid stayed low.
+Strip column 154 feeds only the footprints of apron cells, which reach the list through the neighbourhoods
+of strip columns 137 to 140, and no frame had a candidate there that depended on them. The three list
+mutants changed which entries a strip keeps, but the entry that a superseded one gives way to is always
+near it and better, so the merge's spacing rule removed the same entries from the output. We added frames
+in which the strip list has no room to hide a wrong entry:
+
+======== ======================================================== ===========================================
+Survivor Change                                                   Caught by
+======== ======================================================== ===========================================
+10       out_valid ignores score_valid                            reset: last frame, cut at sample (300, 100)
+                                                                  with no frame after it
+32       the column-sum read of strip column 154 goes to          site_rules: fourth frame, a cell at strip
+         address 0                                                column 140 held off the list by one at 143
+101      the head's superseded bit stuck at 0                     superseded: third frame, a chain of three
+                                                                  candidates
+109      every insertion writes the candidate's column into       superseded: second frame
+         place 4
+112      a candidate never marks the entry in place 1             superseded: second frame, two candidates at
+                                                                  a full list with superseded entries
+======== ======================================================== ===========================================
+
+The report names 101 as ``entry_superseded[8]``, counting the places from the far end, and does not say
+which place 112 changes, so we read both from the mutated netlist (101 feeds the readout's skip, 112 reads
+``at_most`` of place 1). Each new frame was tried on the run's own mutant build before the whole run. The
+bench then needs 20 s for its twelve runs, against 16 s before. On f7bc66d the strip (M5) gave:
+
+.. code-block:: text
+
+   all      96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+   control  85 % (at least 70), 17 of 20 caught (5 others proved equivalent, 1 set aside)
+
+The four survivors left cannot be told apart at the ports. We traced each by hand through the RTL:
+
+- 5, the slot bound dropped from the minimum filter's fold enable. The extra loads come at step 0 of every
+  slot, in slots 17 and later and in phases 0 to 2 of a row. Each register is written again before it is
+  read: ``running`` at step 1, ``center_word`` at step 3, ``column_minimum`` and ``center_column`` in phase 9,
+  and the seven-column window holds only values from phase 10 on when the first flag is formed in phase 16.
+  The last flag (phase 141) is formed before the first extra load of slot 17 (phase 142).
+- 93, ``candidate_valid & entry_valid[i]`` stuck at 1 in the mark of one place. A mark takes effect only in
+  an insertion, which needs a candidate. Places behind the last entry are empty, and their marks travel only
+  into other empty places. When an entry enters a place, it brings its own mark, and in a full list every
+  place holds an entry.
+- 99, the score registers loaded in every cycle instead of only with a cell. The extra values reach only
+  ``out_data``, and through it ``score_tdata`` in cycles with ``score_tvalid`` low, where the interface fixes
+  no value. On a copy of the RTL with this change made by hand, 23,040 cycles without a beat in the
+  workload run, from the first score beat on, show ``ffffffff`` instead of the bytes of the row's last
+  cells, and every beat is the same.
+- 100, ``mismatch`` never setting ``fault``. A read only mismatches on a faulty macro, and the bench has no
+  way to give the memory model a fault. The mismatch of the final read still reaches ``bist_fail``.
+
+The engine's configuration draws the same mutants as in M3. It caught 26 of 30 and 18 of 20 on f7bc66d (M6)
+and on an exported copy of 078ff4c (M7), with the six survivors described above, so the new frames neither
+gained nor lost anything there.
+
+======= ======== ======== ================= =================
+Run     Config   Commit   All modules       Control logic
+======= ======== ======== ================= =================
+M4      strip    078ff4c  27 of 30 (90.0%)  14 of 20 (70%)
+M5      strip    f7bc66d  29 of 30 (96.7%)  17 of 20 (85%)
+M6      engine   f7bc66d  26 of 30 (86.7%)  18 of 20 (90%)
+M7      engine   078ff4c  26 of 30 (86.7%)  18 of 20 (90%)
+======= ======== ======== ================= =================

@@ -61,6 +61,10 @@ ER5   engine       route            b3487a6  +0.49          0.00      +0.03    0
 EF2   engine       finish, extract  b3487a6  +0.78          0.00      -0.14    0        0      .             engine
 EE1   engine       ECO, round 1     b3487a6  +0.78          0.00      +0.05    0        0      .             engine
 SOE1  engine       sign-off, whole  b3487a6  +0.385         0.00      +0.071   0        0      255,533       engine
+M4    strip        mutants          078ff4c  .              .         .        .        .      .             mutants
+M5    strip        mutants          f7bc66d  .              .         .        .        .      .             mutants
+M6    engine       mutants          f7bc66d  .              .         .        .        .      .             mutants
+M7    engine       mutants          078ff4c  .              .         .        .        .      .             mutants
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
 
 SO1 to SO3 take WNS and hold from sign-off's extracted timing over both modes and three corners; the DRC
@@ -77,7 +81,9 @@ Figures of the other runs:
   15,950 cells and 3,312 flip-flops, engine 7,427 cells and 2,447 flip-flops.
 - B1 to B3: every run passed; latency 1,912 cycles for every cell, frame period 81,032 cycles.
 - M1: 24 of 30 over all modules, 16 of 20 in control logic. M2: 23 of 30, 16 of 20. M3: 26 of 30 (86.7%,
-  at least 85% needed) and 18 of 20 (90%, at least 70% needed).
+  at least 85% needed) and 18 of 20 (90%, at least 70% needed). M4 to M7 ran under sign-off 1.6, the strip
+  through its own configuration: M4 27 of 30 and 14 of 20, M5 29 of 30 and 17 of 20, M6 and M7 26 of 30 and
+  18 of 20. M7 ran on an exported copy of its commit.
 - P5 core 2,231.04 x 744.66 um, utilization 52.4% after repair, 28 of 28 floorplan and scan targets met.
   E3 outline 2,452.80 x 3,391.92 um, 60.48 um channels.
 - E2's figure in brackets is the func-mode slack of the same database.

@@ -38,7 +38,7 @@ diode pins over the slew limit), which the second ECO round addresses; the verdi
 | DRC, LVS | clean | 0 and clean at both levels (the engine holds the strips as passed blocks in LVS) | SO3, SOE1 |
 | cells | strip 16,000, engine 9,000 | strip 15,932 logic cells (LIST_DEPTH 9), engine 7,419; 71,147 placed at all levels | SO3, SOE1 |
 | power on the workload | . | strip 52.3 mW, engine 231.3 mW with its four strips | SO3, SOE1 |
-| coverage, mutants | 90% lines and branches; 85% and 70% mutants | 99.4% lines, 98.9% branches; 26 of 30 and 18 of 20 | SO3, M3 |
+| coverage, mutants | 90% lines and branches; 85% and 70% mutants | 99.4% lines, 98.9% branches; strip 29 of 30 and 17 of 20, engine 26 of 30 and 18 of 20 | SO3, M5, M6 |
 
 ![hazard_strip congestion](doc/images/hazard_strip_congestion.png)
 
