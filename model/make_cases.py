@@ -531,11 +531,20 @@ def case_reset():
     stimulus.edit(packet + 3, reset_n=False)
     stimulus.idle(3000)
     stimulus.frame(model.encode_packet(DEFAULT, key=0x4845), realistic(64).lanes())
-    finish(stimulus)
+
+    # A reset in mid-row, while score bytes of tile columns leave, then no further frame.
+    stimulus.gap_to_next()
+    start = stimulus.length
+    late_cut = sample_cycle(start, 300, 100)
+    stimulus.frame(model.encode_packet(DEFAULT), realistic(65).lanes(),
+                   sample_limit=late_cut + 3 - start - model.PACKET_BEATS, pad=False)
+    for cycle in range(late_cut, late_cut + 3):
+        stimulus.edit(cycle, reset_n=False)
+    stimulus.idle(DRAIN_CYCLES + 100)
 
     def check(engine):
-        one, two, three = engine.frames
-        assert one.cut and not two.cut and not three.cut
+        one, two, three, four = engine.frames
+        assert one.cut and not two.cut and not three.cut and four.cut
         expect_status(two, count=len(two.sites), frame_count=1)
         expect_status(three, count=0, frame_count=1, bad_packet=1, no_settings=1, stray=1)
         assert (three.words[:-1] & np.uint64(model.MASK32) == np.uint64(model.MASK32)).all()
@@ -681,13 +690,19 @@ def superseded_terrain():
 
 def case_superseded():
     terrain, patches = superseded_terrain()
+    room = list_patches(0, LIST_ROOM)
+    chain = list_patches(0, LIST_CHAIN)
     stimulus = Source()
     begin(stimulus)
     stimulus.frame(model.encode_packet(SUPERSEDED), terrain.lanes())
+    stimulus.gap_to_next()
+    stimulus.frame(model.encode_packet(SITE_RULES), patch_terrain(room, 92).lanes())
+    stimulus.gap_to_next()
+    stimulus.frame(model.encode_packet(SITE_RULES), patch_terrain(chain, 93).lanes())
     finish(stimulus)
 
     def check(engine):
-        frame = engine.frames[0]
+        frame, second, third = engine.frames
         offset = strip_column(SUPERSEDED_STRIP, model.APRON)
         scores = [int(frame.scoring[SUPERSEDED_STRIP]["score"][row, column - strip_column(SUPERSEDED_STRIP, 0)])
                   for row, column in patches]
@@ -697,6 +712,33 @@ def case_superseded():
         isolated = (9, patches[-1][0], patches[-1][1] - offset + model.TILE_COLUMNS * SUPERSEDED_STRIP)
         assert isolated in frame.sites and len(frame.sites) == 4, frame.sites
         expect_status(frame, count=4, frame_count=1)
+
+        # Strip 0: the list is full, with superseded entries in places 4 and 8, when the last two candidates
+        # arrive. Both score no better than every entry, so each is kept only by taking the place of the
+        # last superseded entry.
+        for strip in range(model.STRIPS):
+            assert sorted(model.candidates(second.scoring[strip]["score"])) == strip_sites(room, strip), strip
+        arrivals = [(score, row, column - model.APRON) for row, column, score in LIST_ROOM]
+        close = [model.near(*site[1:], *arrivals[2][1:], SITE_RULES.spacing) for site in arrivals[:2]]
+        assert close == [False, True] and arrivals[1][0] > arrivals[2][0] > arrivals[0][0]
+        entries = model.strip_list(arrivals[:-2], SITE_RULES.spacing)
+        assert len(entries) == model.LIST_DEPTH
+        assert [i for i, entry in enumerate(entries) if entry.superseded] == [4, 8], entries
+        assert all(entry.score <= score for entry in entries for score, _, _ in arrivals[-2:])
+        assert [entry.superseded for entry in second.strip_entries[0]] == [False] * model.LIST_DEPTH
+        superseded = [(7, 30, 101 - model.APRON), (10, 84, 47 - model.APRON)]
+        kept = [site for site in sorted(arrivals, key=lambda site: site[0]) if site not in superseded]
+        assert second.sites == kept, second.sites
+        expect_status(second, count=model.LIST_DEPTH, frame_count=2)
+
+        # Strip 0 holds the whole chain at the end of the frame and presents only its last candidate.
+        for strip in range(model.STRIPS):
+            assert sorted(model.candidates(third.scoring[strip]["score"])) == strip_sites(chain, strip), strip
+        arrivals = [(score, row, column - model.APRON) for row, column, score in LIST_CHAIN]
+        assert [entry.superseded for entry in third.strip_entries[0]] == [False, True, True]
+        assert not model.near(*arrivals[0][1:], *arrivals[-1][1:], SITE_RULES.spacing)
+        assert third.sites == arrivals[-1:], third.sites
+        expect_status(third, count=1, frame_count=3)
     return stimulus, check
 
 
@@ -783,6 +825,21 @@ LIST_MARKS = [(30, 20, 2), (30, 47, 3), (30, 74, 4), (30, 101, 6), (30, 128, 7),
               (57, 20, 8), (57, 47, 9), (57, 101, 10), (57, 128, 5), (83, 75, 9), (83, 128, 4)]
 
 
+# Arrival order of the second superseded frame, in strip 0 with spacing 27. The entry of score 7 is
+# superseded in place 1 by the 5 near it, and the 10 in the last place of the full list by the 9 near it.
+# Two far candidates of score 10 then arrive at the full list.
+LIST_ROOM = [(30, 20, 1), (30, 101, 7), (56, 126, 5), (57, 20, 2), (57, 47, 3), (57, 74, 8),
+             (84, 20, 8), (84, 47, 10), (110, 73, 9), (111, 20, 10), (111, 100, 10)]
+
+# Arrival order of the third superseded frame: each candidate is near the one before and supersedes it,
+# and the first and last are far apart, so the merge would keep the first if the strip presented it.
+LIST_CHAIN = [(30, 20, 5), (56, 45, 3), (82, 70, 1)]
+
+
+# Edge frame: a cell at strip column 140 of strip 0, whose 7 x 7 neighbourhood holds one lower cell, in
+# strip column 143. Strip 0 flags neither, and strip 1 flags the lower one.
+EDGE_PAIR = [(0, 60, 140, 0, 3), (0, 60, 143, 0, 2)]
+
 def minimum_chains(strip, row, code, offsets):
     """Chains that leave a cell one above the lowest score of its 7 x 7 neighbourhood, held by one cell.
 
@@ -810,6 +867,7 @@ def case_site_rules():
     chains += extra
     chain_cells += extra_cells
     close_range = dataclasses.replace(SITE_RULES, spacing=4)
+    edge_range = dataclasses.replace(SITE_RULES, spacing=3)
 
     stimulus = Source()
     begin(stimulus)
@@ -818,16 +876,18 @@ def case_site_rules():
     stimulus.frame(model.encode_packet(SITE_RULES), patch_terrain(marks, 112).lanes())
     stimulus.gap_to_next()
     stimulus.frame(model.encode_packet(close_range), patch_terrain(chains, 113).lanes())
+    stimulus.gap_to_next()
+    stimulus.frame(model.encode_packet(edge_range), patch_terrain(EDGE_PAIR, 114).lanes())
     finish(stimulus)
 
     def check(engine):
         minima = [patch for patch in chains if patch[4] == 0]
-        for number, (frame, patches) in enumerate(zip(engine.frames, (shift, marks, minima))):
+        for number, (frame, patches) in enumerate(zip(engine.frames[:3], (shift, marks, minima))):
             expect_status(frame, count=len(frame.sites), frame_count=number + 1)
             for strip in range(model.STRIPS):
                 found = model.candidates(frame.scoring[strip]["score"])
                 assert sorted(found) == strip_sites(patches, strip), (number, strip, found)
-        one, two, three = engine.frames
+        one, two, three, four = engine.frames
 
         # Strip 0: the list is full and rising when the best candidate arrives.
         arrivals = [(score, row, column - model.APRON) for row, column, score in LIST_SHIFT]
@@ -862,6 +922,22 @@ def case_site_rules():
                 readouts.append(model.strip_readout(model.strip_list(listed, close_range.spacing)))
             sites = model.merge(readouts, model.LIST_DEPTH, close_range.spacing)
             assert (score, row, model.TILE_COLUMNS * strip + column - model.APRON) in sites, (strip, row, column)
+
+        # Edge pair: the lower cell sits in strip 0's apron, where only strip 1 lists it. Strip 0 reads its
+        # score from footprints that reach strip column 154, whose column sums follow strip column 0's.
+        expect_status(four, count=1, frame_count=4)
+        (_, row, inner, _, _), (_, _, outer, _, _) = EDGE_PAIR
+        scores = four.scoring[0]["score"]
+        assert scores[row, inner] == 3 and scores[row, outer] == 2
+        assert not model.candidates(scores)
+        assert model.candidates(four.scoring[1]["score"]) == [(2, row, outer - model.TILE_COLUMNS - model.APRON)]
+        assert four.sites == [(2, row, outer - model.APRON)], four.sites
+        assert not four.scoring[0]["count"][:, 0].any() and four.scoring[0]["count"][row, 148] == model.WINDOW_CELLS
+        hidden = scores.copy()
+        hidden[row, outer] = model.UNSAFE
+        wrong = (3, row, inner - model.APRON)
+        assert model.candidates(hidden) == [wrong]
+        assert not model.near(*wrong[1:], *four.sites[0][1:], edge_range.spacing)
     return stimulus, check
 
 
