@@ -194,3 +194,95 @@ Setup +0.386 ns and hold +0.071 ns over both modes and three corners, power 231.
 The misses sit on the ``test_mode`` port net, which reaches the four strips and their diodes unbuffered
 (case analysis holds it constant, so repair passes it by), and on one net that antenna repair loaded with
 13 diodes. A buffer tree on ``test_mode`` by insert_buffer, and diodes limited per net, were not tried.
+
+Scan controls and the passing sign-off
+--------------------------------------
+
+The functional SDC holds ``scan_enable`` and ``test_mode`` by case analysis, and the flow's stages read it
+in that mode before they free the two controls. ``buffer_ports`` ran at placement before the controls were
+freed, so neither port got a buffer, and the ECO's ``repair_design`` also ran under the case analysis. The
+placed database of this session showed the port net of ``test_mode`` driving the four strip pins and two
+gates of the engine directly::
+
+    test_mode net test_mode: 6 iterms
+       u_strip3/test_mode hazard_strip
+       ...
+       _08_/B sg13g2_nand2_2
+       _06_/A sg13g2_inv_4
+
+Placement now puts a ``sg13g2_buf_4`` 3 um north of each strip's ``scan_enable`` and ``test_mode`` pin
+(insert_buffer), so the antenna diode that the route stage sets at the strip pin sits on a short net, and
+frees both controls before the port buffers go in. It stops if a control port drives anything but its
+port buffer, or a strip pin anything but its own buffer. The ECO repairs load and slew with both controls
+free. On the rebuilt database (E9 to EE4, commit 4ee9b1f) placement's repair put one ``sg13g2_buf_8`` on
+the ``test_mode`` trunk to strips 1 to 3, and the second ECO round's own report lists no slew, load or fanout
+violator. The net
+with 13 antenna diodes of SOE2 did not come back: the first round added 94 cells and the second 32, with
+one and two antenna rounds.
+
+The first whole run of this session (SOE3) failed only because the row for the old slew misses was still
+listed::
+
+    FAIL  electrical   19 of 20 items passed, 84 s
+        fail pending/slew/*: nothing fails under the pending row hazard_engine:electrical:slew/*: remove the row
+
+With the row removed, the same database passed (SOE4, commit a3fdcfa)::
+
+    PASS  electrical   20 of 20 items passed
+    PASS  drc          3 of 3 items passed, 1259 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS hazard_engine: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+================================= ================ ================ ================
+Figure (SOE4)                     slow             typical          fast
+================================= ================ ================ ================
+setup slack, func                 +0.437 ns        +2.591 ns        +3.424 ns
+hold slack, func and shift        +0.238 ns        +0.132 ns        +0.071 ns
+setup slack, shift (40 ns)        +18.477 ns       +20.621 ns       +21.876 ns
+mean clock arrival                3.917 ns         2.420 ns         1.606 ns
+worst slew (limit 2.507 ns)       2.119 ns         1.455 ns         1.191 ns
+================================= ================ ================ ================
+
+The worst setup path runs from ``u_stream_input/in_frame`` to ``u_config_decoder/next_weight_roughness[1]``.
+Clock skew 0.283 ns and port skew 0.112 ns over the engine's own registers, clock slew 129 ps. DRC 0, LVS
+clean with the strips as passed blocks, IR drop 0.983% on VDD against the engine's 1.0% (worst at a clock
+buffer in channel 2), power 231.3 mW on the workload, 14,037 placed cells of the engine's own, 71,147 at all
+levels, cell area 257,146 um2, utilization 76.5% with the strips counted as macros.
+
+========================== ============ ============
+Figure                     SOE2         SOE4
+========================== ============ ============
+slew pins over the limit   6            0
+worst slew, slow           4.037 ns     2.119 ns
+setup slack, slow          +0.386 ns    +0.437 ns
+hold slack, fast           +0.071 ns    +0.071 ns
+IR drop, VDD               0.965%       0.983%
+cell area                  256,460 um2  257,146 um2
+========================== ============ ============
+
+The IR drop sits 0.017 points under the engine's limit, so any later change that adds clock buffers in the
+channels needs the grid looked at first. No change was made to the grid.
+
+``make signoff`` on 529b70d, with the new bench frames of the mutant runs M5 and M6, rebuilt nothing (every
+stage's inputs were unchanged) and gave SIGNOFF PASS at both levels (SO5, SOE5) with the figures above. The
+project's checks in the same run (PC1) passed:
+
+.. code-block:: text
+
+   scan_shift: PASS, every chain shifts 0011 and random bits out after its own length
+   four_state: PASS, 617 cycles sampled after reset, no X or Z on a control output
+   flat_timing: func mode, slow corner: worst setup slack 0.304 ns, worst hold slack 0.233 ns
+   flat_timing: func mode, fast corner: worst setup slack 3.491 ns, worst hold slack 0.049 ns
+   flat_timing: shift mode, slow corner: worst setup slack 18.460 ns, worst hold slack 0.233 ns
+   flat_timing: shift mode, fast corner: worst setup slack 21.836 ns, worst hold slack 0.049 ns
+   hold_share: hazard_engine: 423 hold cells of 14037, 3070.0 of 257145.8 um2, 1.19%
+   macro_hold: PASS, worst hold slack 0.314 ns
+   macro_hold: PASS, worst hold slack 0.161 ns
+   check_handoff: build/handoff/hazard_engine: PASS, 10 files listed and matching
+
+Flat timing first failed on sign-off's extraction with 310 drivers without parasitics. All of them drive no
+pin (the tree's dummy loads, unused tie outputs and a scan constant), so there is no wire to extract. The
+check now counts such drivers apart and still fails on a loaded driver without parasitics, which a SPEF with
+one net removed shows (``make flat-timing-annotation-fails``). Flat setup is 0.13 ns worse than sign-off's on
+the strip views, on the same path into ``u_config_decoder``; the cause was not traced. Flat hold inside the
+strips is 7 ps worse than the strip's own run, on a scan input of ``u_site_list``.

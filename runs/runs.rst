@@ -61,14 +61,38 @@ ER5   engine       route            b3487a6  +0.49          0.00      +0.03    0
 EF2   engine       finish, extract  b3487a6  +0.78          0.00      -0.14    0        0      .             engine
 EE1   engine       ECO, round 1     b3487a6  +0.78          0.00      +0.05    0        0      .             engine
 SOE1  engine       sign-off, whole  b3487a6  +0.385         0.00      +0.071   0        0      255,533       engine
+EE2   engine       ECO, round 2     4c5f957  +0.78          0.00      +0.04    0        0      .             engine
+SOE2  engine       sign-off, whole  4c5f957  +0.386         0.00      +0.071   0        0      256,460       engine
+SO4   strip        sign-off, whole  078ff4c  +1.579         0.00      +0.056   0        0      380,374       strip_to_gds
+E9    engine       placement, func  4ee9b1f  +0.54          0.00      +0.07    .        .      .             engine
+ET7   engine       clock tree       4ee9b1f  +0.19          0.00      +0.03    .        .      .             engine
+ER6   engine       route            4ee9b1f  +0.56          0.00      +0.03    0        0      .             engine
+EF3   engine       finish, extract  4ee9b1f  +0.45          0.00      -0.05    0        0      .             engine
+EE3   engine       ECO, round 1     4ee9b1f  +0.77          0.00      +0.04    0        0      .             engine
+EE4   engine       ECO, round 2     4ee9b1f  +0.85          0.00      +0.05    0        0      .             engine
+SOE3  engine       sign-off, whole  4ee9b1f  +0.437         0.00      +0.071   0        0      257,146       engine
+SOE4  engine       sign-off, whole  a3fdcfa  +0.437         0.00      +0.071   0        0      257,146       engine
 M4    strip        mutants          078ff4c  .              .         .        .        .      .             mutants
 M5    strip        mutants          f7bc66d  .              .         .        .        .      .             mutants
 M6    engine       mutants          f7bc66d  .              .         .        .        .      .             mutants
 M7    engine       mutants          078ff4c  .              .         .        .        .      .             mutants
+SO5   strip        sign-off, whole  529b70d  +1.579         0.00      +0.056   0        0      380,374       strip_to_gds
+SOE5  engine       sign-off, whole  529b70d  +0.437         0.00      +0.071   0        0      257,146       engine
+PC1   both         project checks   529b70d  +0.304 (flat)  0.00      +0.049   .        .      .             engine
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
 
-SO1 to SO3 take WNS and hold from sign-off's extracted timing over both modes and three corners; the DRC
-column there counts the deck's markers. Route and finish runs count the router's violations. F1 and EF1
+Sign-off runs (SO, SOE) take WNS and hold from sign-off's extracted timing over both modes and three
+corners; the DRC column there counts the deck's markers. SO4 and the runs from E9 on were made on a new
+machine from a clean build folder: SO4 rebuilt the strip of SO3 from the same files and matched it in every
+figure. SOE3 failed only on a pending row under which nothing failed any more; SOE4, on the same database
+with the row removed, gave SIGNOFF PASS. SO5 and SOE5 are the runs of ``make signoff`` on 529b70d, which
+carries the new bench frames of M5; both passed, with the figures of SO4 and SOE4 apart from the strip's mutants. PC1
+is the project's own checks in the same ``make signoff``: flat timing across the hierarchy on sign-off's
+extraction (worst over both modes, slow setup and fast hold), the scan shift simulation, the four-state reset
+simulation, the hold-cell share (strip 0.07%, engine 1.19%), macro-pin hold (+0.314 ns slow, +0.161 ns fast)
+and the cell list of both final databases, all passing.
+
+Route and finish runs count the router's violations. F1 and EF1
 timed without wires: their extraction was never read back into the timer (see runs/strip_to_gds.rst), so
 their slack is in brackets and worth nothing. ET4 and ET5 balanced the engine's clock against the strip views
 of that time, which had no wires either. EE0 ran the ECO stage on EF1's database with the corrected views, as

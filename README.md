@@ -14,52 +14,67 @@ blue; pins dark red.*
 
 ## Targets and results
 
-`hazard_strip` gives **SIGNOFF PASS** (run SO3). `hazard_engine`, the top with its four strips, was routed to
-GDS and run whole: its first run (SOE1) failed only the electrical check (44 settings nets over 600 fF, 12
-diode pins over the slew limit), which the second ECO round addresses; the verdict of the run on that database
-(SOE2) is given below. Figures name the run in [runs/runs.rst](runs/runs.rst) that gave them; the records are
-[runs/strip_to_gds.rst](runs/strip_to_gds.rst) and [runs/engine.rst](runs/engine.rst).
+Both levels give **SIGNOFF PASS**: `hazard_strip` in run SO5 and `hazard_engine`, the top with its four
+strips, in run SOE5, both from commit 529b70d through `make signoff`, which also ran the project's own checks
+(PC1) and wrote the hand-off folders. Figures name the run in [runs/runs.rst](runs/runs.rst) that gave them;
+the records are [runs/strip_to_gds.rst](runs/strip_to_gds.rst), [runs/engine.rst](runs/engine.rst) and
+[runs/mutants.rst](runs/mutants.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | strip setup +1.579 ns, engine +0.385 ns (sign-off, extracted) | SO3, SOE1 |
-| hold at the fast corner, 50 ps uncertainty | met | strip +0.056 ns, engine +0.071 ns (sign-off) | SO3, SOE1 |
-| scan shift | 25 MHz, own mode | `shift` at 40 ns: strip setup +19.68 ns, engine +18.26 ns, hold as in func; chains along the clock leaves | SO3, SOE1 |
-| input delay, west stream | 3.4 ns | met in sign-off at every corner | SOE1 |
-| output delay, east stream | 4.2 ns | met in sign-off at every corner | SOE1 |
-| latency, sample to score | at most 2,380 cycles, constant | 1,912 cycles, the same for every cell | B3, SO3 |
-| frame period at the minimum gap | about 0.7 ms (82,600 cycles at most) | 81,032 cycles, 0.686 ms | B3, SO3 |
-| approved cells only | every netlist | synthesized, placed and routed netlists of both levels pass | S5, SO3, SOE1 |
-| hold-fixing cells | under 10% of cell area per level | strip 0.18% (SO2); the engine's share was not measured on EE2 | SO2 |
-| strip outline | 3:1 at 52% | core 2,231.5 x 744.7 um; 52.0% at the floorplan, 55.5% routed | SO3 |
-| strip layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5; rails Metal1, straps Metal5 over the macros and TopMetal1 | SO3 |
-| engine floorplan | strips north to south, channels at most 120 um | 60 um channels, 2,803 x 3,392 um | SOE1 |
-| static IR drop | 3% per rail (strip 2.0%, engine 1.0%) | strip 0.047%, engine 0.965% | SO3, SOE1 |
-| DRC, LVS | clean | 0 and clean at both levels (the engine holds the strips as passed blocks in LVS) | SO3, SOE1 |
-| cells | strip 16,000, engine 9,000 | strip 15,932 logic cells (LIST_DEPTH 9), engine 7,419; 71,147 placed at all levels | SO3, SOE1 |
-| power on the workload | . | strip 52.3 mW, engine 231.3 mW with its four strips | SO3, SOE1 |
-| coverage, mutants | 90% lines and branches; 85% and 70% mutants | 99.4% lines, 98.9% branches; strip 29 of 30 and 17 of 20, engine 26 of 30 and 18 of 20 | SO3, M5, M6 |
+| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | setup strip +1.579 ns, engine +0.437 ns (sign-off, extracted); flat across the hierarchy +0.304 ns | SO5, SOE5, PC1 |
+| setup, typical and fast corners | met | strip +3.259 and +4.125 ns, engine +2.591 and +3.424 ns | SO5, SOE5 |
+| hold, slow, typical and fast corners, 50 ps uncertainty | met | strip +0.226, +0.122, +0.056 ns; engine +0.238, +0.132, +0.071 ns; flat +0.049 ns at fast | SO5, SOE5, PC1 |
+| scan shift | 25 MHz, own mode | `shift` at 40 ns: setup strip +19.68 ns, engine +18.48 ns, hold as in func; eight chains of 1,961 or 1,962 flops shift 0011 and random bits through all four strips on the final netlists | SO5, SOE5, PC1 |
+| input delay, west stream | 3.4 ns | met in sign-off at every corner | SOE5 |
+| output delay, east stream | 4.2 ns | met in sign-off at every corner | SOE5 |
+| latency, sample to score | at most 2,380 cycles, constant | 1,912 cycles, the same for every cell | SO5, SOE5 |
+| frame period at the minimum gap | about 0.7 ms (82,600 cycles at most) | 81,032 cycles, 0.686 ms | SO5, SOE5 |
+| approved cells only | every netlist | synthesized, placed and final databases of both levels pass, clock tree, fill and ECO cells included | S5, PC1 |
+| hold-fixing cells | under 10% of cell area per level | strip 0.07% (38 cells), engine 1.19% (423 cells) | PC1 |
+| macro-pin hold (DR-7) | met at both corners | +0.314 ns slow, +0.161 ns fast | PC1 |
+| no unknown control output after reset | four-state simulation | 617 cycles, none | PC1 |
+| strip outline | 3:1 at 52% | core 2,231.5 x 744.7 um; 52.0% at the floorplan, 55.5% routed | SO5 |
+| strip layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5; rails Metal1, straps Metal5 over the macros and TopMetal1 | SO5 |
+| engine floorplan | strips north to south, channels at most 120 um | 60 um channels, die 2,802.7 x 3,391.9 um | SOE5 |
+| static IR drop | 3% per rail (strip 2.0%, engine 1.0%) | strip 0.047%, engine 0.983% | SO5, SOE5 |
+| DRC, LVS | clean | 0 and clean at both levels (the engine holds the strips as passed blocks in LVS) | SO5, SOE5 |
+| cells | strip 16,000, engine 9,000 | strip 15,932 logic cells (LIST_DEPTH 9), 22,516 placed; engine 7,419 logic cells, 14,037 placed; 71,147 at all levels | SO5, SOE5 |
+| standard-cell area | . | strip 380,374 um2, engine 257,146 um2 of its own | SO5, SOE5 |
+| power on the workload | . | strip 52.3 mW, engine 231.3 mW with its four strips | SO5, SOE5 |
+| coverage | 90% lines and branches | strip 99.4% and 98.9%, engine 99.6% and 98.7% | SO5, SOE5 |
+| mutants | 85% all, 70% control logic | strip 29 of 30 and 17 of 20, engine 26 of 30 and 18 of 20 | SO5, SOE5 |
+
+![hazard_engine routed](doc/images/hazard_engine_routed.png)
+
+*hazard_engine as streamed (run SOE5): the four strips north to south with their macros (yellow), the
+engine's logic in the west margin and the channels.*
 
 ![hazard_strip congestion](doc/images/hazard_strip_congestion.png)
 
 *hazard_strip global-route demand over capacity per 21.6 um tile (run R4).*
 
+The worst setup and hold paths of each mode, from the sign-off runs, are in [runs/paths](runs/paths).
+
 ## Open items
 
-- The engine is not signed off. Its whole run on the second ECO round (SOE2, commit 4c5f957) passed 29
-  checks, DRC 0 and LVS among them, setup +0.386 ns and hold +0.071 ns, and failed electrical on slew alone:
-  the `test_mode` port net reaches the four strips without a buffer tree, because case analysis holds it
-  constant and repair skips it (worst 4.04 ns for 2.51 ns at slow, six pins), and one net carries 13 diodes
-  from antenna repair. The row in `signoff/pending` did not turn the verdict to OPEN; its key was not
-  checked against the tool's item names.
-- The scan shift simulation through all four strips passes on the first ECO round's netlist (every chain of
-  1,961 or 1,962 flops shifts 0011 and random bits out in order); flat timing, the hold-cell share of the
-  engine and the cell-list check of the final engine netlist were not run on EE2.
+- The engine's VDD drop is 0.983% against its limit of 1.0% (SOE5), at a clock buffer in channel 2. It passes,
+  but a change that adds cells in the channels needs the grid looked at first.
+- Four strip mutants and the engine's six survivors cannot be told apart at the ports (runs/mutants.rst). The
+  bench cannot give a memory a fault, so `bist_fail` has never been seen high in a bench run, and a memory
+  test that ignores its mismatches survives.
+- Flat timing is 0.13 ns worse in setup than sign-off's run on the strip views, on the same engine path
+  (`u_config_decoder/next_weight_roughness[1]`, +0.304 against +0.437 ns), and 7 ps worse in hold inside the
+  strips (+0.049 against +0.056 ns). Both pass; the cause of the setup difference was not traced.
 - The engine's clock regions are balanced by pads twice: on placement wires at the tree, and again on the
   extracted routes by the ECO, because placement and global-route wires misjudge the long trunk wires by 0.4 to
   0.5 ns. A tree balanced on better wire estimates would need no second padding.
 - Global-route wires understated the settings nets from the lane stages to the four strips, so their load and
   slew are repaired only in the ECO; the route stage's repair margins were not raised.
+- The strip's placement and route stages still run `buffer_ports` and `repair_design` under the functional
+  case analysis, so its `scan_enable` and `test_mode` ports have no port buffer of their own: `test_mode`
+  reaches a NAND gate directly, `scan_enable` three fanout buffers and four diodes. Sign-off's port-buffer
+  item passes on the strip all the same. Its stages were left as signed off; only the engine's were changed.
 - At the fast corner the strip's macro clock advance is 0.30 to 0.52 ns against the planned 0.45 ns; hold
   repair covers the rest and the macro-pin hold check passes.
 - The hand-off SDC files source `/opt/signoff/sdc.tcl` for their port budgets; a receiver needs that file.
@@ -85,6 +100,10 @@ strip, holds it to the floorplan and scan targets, and runs `signoff --early` on
 Other targets: `make synth-strip`, `make place-strip`, `make views-strip`, `make gds-strip`, `make gds-engine`
 (which ends with the engine's two ECO rounds), `make signoff` (both levels to GDS, both sign-off runs, the
 project's checks and the hand-off folders under `build/handoff/`), `make handoff`, `make images`.
+After the two sign-off runs, `make signoff` runs the project's own checks: the scan shift simulation, the
+four-state reset simulation, flat timing, the hold-cell share, macro-pin hold, the cell list of the final
+databases and the flat-timing check's own bad input. On the 15-core machine of runs SO5 and SOE5, the strip
+took 7 minutes to GDS, the engine 18, and `make signoff` 41 with both levels already built.
 Build results go to `build/`, which may be a link to a cache folder; every stage runs again only when the
 content of its inputs changes.
 
