@@ -284,5 +284,8 @@ Flat timing first failed on sign-off's extraction with 310 drivers without paras
 pin (the tree's dummy loads, unused tie outputs and a scan constant), so there is no wire to extract. The
 check now counts such drivers apart and still fails on a loaded driver without parasitics, which a SPEF with
 one net removed shows (``make flat-timing-annotation-fails``). Flat setup is 0.13 ns worse than sign-off's on
-the strip views, on the same path into ``u_config_decoder``; the cause was not traced. Flat hold inside the
+the strip views, on the same path into ``u_config_decoder``. Stage by stage, the flat run has every cell of
+the path about 1% slower, in the launch clock (4.110 against 4.089 ns at the flop) as in the data (arrival
+11.294 against 11.179 ns), so the difference lies in how the two runs compute delays on the same SPEF and not
+in the strips; it was not traced further. Flat hold inside the
 strips is 7 ps worse than the strip's own run, on a scan input of ``u_site_list``.

@@ -65,7 +65,8 @@ The worst setup and hold paths of each mode, from the sign-off runs, are in [run
   test that ignores its mismatches survives.
 - Flat timing is 0.13 ns worse in setup than sign-off's run on the strip views, on the same engine path
   (`u_config_decoder/next_weight_roughness[1]`, +0.304 against +0.437 ns), and 7 ps worse in hold inside the
-  strips (+0.049 against +0.056 ns). Both pass; the cause of the setup difference was not traced.
+  strips (+0.049 against +0.056 ns). Both pass. Every stage of that path, clock and data, is about 1% slower
+  in the flat run on the same SPEF; the cause was not traced further.
 - The engine's clock regions are balanced by pads twice: on placement wires at the tree, and again on the
   extracted routes by the ECO, because placement and global-route wires misjudge the long trunk wires by 0.4 to
   0.5 ns. A tree balanced on better wire estimates would need no second padding.
