@@ -79,6 +79,8 @@ M7    engine       mutants          078ff4c  .              .         .        .
 SO5   strip        sign-off, whole  529b70d  +1.579         0.00      +0.056   0        0      380,374       strip_to_gds
 SOE5  engine       sign-off, whole  529b70d  +0.437         0.00      +0.071   0        0      257,146       engine
 PC1   both         project checks   529b70d  +0.304 (flat)  0.00      +0.049   .        .      .             engine
+RL1   strip        release          d647731  +1.579         0.00      +0.056   0        0      380,374       .
+RL2   engine       release          d647731  +0.437         0.00      +0.071   0        0      257,146       .
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
 
 Sign-off runs (SO, SOE) take WNS and hold from sign-off's extracted timing over both modes and three
@@ -90,7 +92,9 @@ carries the new bench frames of M5; both passed, with the figures of SO4 and SOE
 is the project's own checks in the same ``make signoff``: flat timing across the hierarchy on sign-off's
 extraction (worst over both modes, slow setup and fast hold), the scan shift simulation, the four-state reset
 simulation, the hold-cell share (strip 0.07%, engine 1.19%), macro-pin hold (+0.314 ns slow, +0.161 ns fast)
-and the cell list of both final databases, all passing.
+and the cell list of both final databases, all passing. RL1 and RL2 ran ``signoff run --release`` on the
+built databases at d647731 (records, README and pictures only, after 529b70d): SIGNOFF PASS with 29 checks at
+the strip and 31 at the engine, the record check comparing each run with runs/signoff.csv.
 
 Route and finish runs count the router's violations. F1 and EF1
 timed without wires: their extraction was never read back into the timer (see runs/strip_to_gds.rst), so

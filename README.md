@@ -16,7 +16,8 @@ blue; pins dark red.*
 
 Both levels give **SIGNOFF PASS**: `hazard_strip` in run SO5 and `hazard_engine`, the top with its four
 strips, in run SOE5, both from commit 529b70d through `make signoff`, which also ran the project's own checks
-(PC1) and wrote the hand-off folders. Figures name the run in [runs/runs.rst](runs/runs.rst) that gave them;
+(PC1) and wrote the hand-off folders. The release bars (`signoff run --release`) pass at both levels too
+(RL1, RL2). Figures name the run in [runs/runs.rst](runs/runs.rst) that gave them;
 the records are [runs/strip_to_gds.rst](runs/strip_to_gds.rst), [runs/engine.rst](runs/engine.rst) and
 [runs/mutants.rst](runs/mutants.rst).
 
