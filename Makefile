@@ -310,3 +310,4 @@ signoff: signoff-strip signoff-engine
 	$(MAKE) check-cells-final project-checks flat-timing-annotation-fails handoff
 
 include flow/views.mk
+include flow/handoff.mk

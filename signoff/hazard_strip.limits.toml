@@ -9,6 +9,11 @@ cells = 32000
 # 3% in total per rail, shared with hazard_engine (1.0%)
 ir_drop_pct = 2.0
 
+# outline at RTL freeze: 52% utilization at 3:1, 2,251.7 x 767.3 um with its margins
+[[goal]]
+figure = "die_area_um2"
+max = 1730000
+
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
