@@ -20,6 +20,7 @@ USER = 4
 RESET_HIGH = 8
 BIST = 16
 DRAIN_CYCLES = 3000
+STUCK_BIT_CASES = {"memory_fault"}
 
 DEFAULT = model.Settings(
     list_depth=model.LIST_DEPTH, spacing=24, weight_slope=2, weight_deviation=2, weight_roughness=1,
@@ -150,7 +151,11 @@ def write_case(name, stimulus, engine):
     words = model.expected_words(engine)
     (folder / "expected.hex").write_text(HEADER + hex_text([(words, 9)]))
     first = [frame.first_sample for frame in engine.frames]
-    info = [len(high), len(words), engine.bist_state(), len(first)] + first
+    bist = engine.bist_state()
+    # The bench runs these cases with a stuck bit in one macro, which the model does not have.
+    if name in STUCK_BIT_CASES:
+        bist |= 1
+    info = [len(high), len(words), bist, len(first)] + first
     (folder / "info.hex").write_text(HEADER + hex_text([(np.array(info, dtype=np.uint64), 8)]))
     return sum(path.stat().st_size for path in folder.iterdir())
 
@@ -582,6 +587,21 @@ def case_bist():
     return stimulus, check
 
 
+def case_memory_fault():
+    stimulus = Source()
+    begin(stimulus)
+    grant = stimulus.idle(1)
+    stimulus.edit(grant, bist=True)
+    stimulus.idle(model.BIST_MAX_CYCLES + DRAIN_CYCLES)
+
+    def check(engine):
+        grants = [cycle for cycle, kind, _ in engine.events if kind == "bist_grant"]
+        assert grants == [grant], grants
+        assert not engine.frames
+        assert engine.bist_state() == 2
+    return stimulus, check
+
+
 RESERVED = (0x5 << 45) | (0x2 << 38) | (0x1 << 30) | 0xA5C3F0
 
 
@@ -950,6 +970,7 @@ CASE_LIST = {
     "errors": case_errors,
     "reset": case_reset,
     "bist": case_bist,
+    "memory_fault": case_memory_fault,
     "list_limits": case_list_limits,
     "superseded": case_superseded,
     "empty_list": case_empty_list,

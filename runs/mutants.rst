@@ -98,3 +98,92 @@ M5      strip    f7bc66d  29 of 30 (96.7%)  17 of 20 (85%)
 M6      engine   f7bc66d  26 of 30 (86.7%)  18 of 20 (90%)
 M7      engine   078ff4c  26 of 30 (86.7%)  18 of 20 (90%)
 ======= ======== ======== ================= =================
+
+Memory faults
+-------------
+
+No bench run had ever seen ``bist_fail`` high. Every macro model in the bench is fault-free, so a memory
+test that never reads, stops after its first element or drops its mismatches still ends with
+``bist_done`` high and ``bist_fail`` low. At the engine level this left survivors 30 (``read_op`` stuck at 0
+in strip 1) and 99 (``last_op`` true at the end of any element in strip 1), and at the strip level
+survivor 100 (``mismatch`` never setting ``fault``).
+
+We now give one macro a stuck read-data bit from the bench. A bound module in each of the three kit macro
+models forces one bit of ``A_DOUT`` (both ``A_DOUT`` and ``B_DOUT`` in the two-port macro) when the run
+names its instance, and the new case ``memory_fault`` is a single memory test after reset that must end
+with ``bist_done`` and ``bist_fail`` high. The force reaches into the macro's simulation model, so these
+runs are an extra bench of both configurations and stay out of the design's own twelve runs, which still
+include ``bist``, the fault-free test that must end with ``bist_fail`` low. Each run covers a different
+strip, so a memory test mutant in any one strip meets a fault:
+
+====================================================== ====================================
+Run                                                    Stuck bit
+====================================================== ====================================
+``+stuck_memory=u_strip0.u_elev +stuck_bit=37``        512 x 64 single-port, bit 37 at 0
+``+stuck_memory=u_strip1.u_colsum1 +stuck_bit=12``     256 x 32 two-port, bit 12 at 1
+``+stuck_memory=u_strip2.u_score +stuck_bit=30``       256 x 32 single-port, bit 30 at 0
+``+stuck_memory=u_strip3.u_rough +stuck_bit=5``        512 x 64 single-port, bit 5 at 1
+====================================================== ====================================
+
+Each run prints the bit it forces. We built the bench with the command line of the sign-off's bench build
+and tried the runs on bad inputs. Without the forced bit the case fails, and so does the fault-free
+``bist`` case with a stuck bit in ``u_strip2.u_score``, which also corrupts the score bytes:
+
+.. code-block:: text
+
+   +case=memory_fault, no stuck bit
+   ERROR end: bist_done 1 bist_fail 0, expected 1 1
+   BENCH FAIL
+   +case=bist +stuck_memory=u_strip2.u_score +stuck_bit=30 +stuck_value=0
+   ERROR end: bist_done 1 bist_fail 1, expected 1 0
+   case bist: 127028 beats seen, 127028 of 127028 expected words consumed, 0 cut frames, 0 latency errors, 18 errors
+   BENCH FAIL
+
+A name that matches no macro leaves the fault out, so that run fails in the same way. The four runs take
+under 0.2 s each, and ``bench_latency_cycles`` (1912) and ``bench_frame_cycles`` (81032) are unchanged.
+The mutant runs M8 and M9 then gave:
+
+.. code-block:: text
+
+   engine  all      90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   engine  control  95 % (at least 70), 19 of 20 caught (2 others proved equivalent)
+   strip   all      96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent, 1 set aside)
+   strip   control  90 % (at least 70), 18 of 20 caught (5 others proved equivalent, 1 set aside)
+
+The run ``stuck_memory=u_strip1.u_colsum1`` caught engine mutants 30 and 99, and the run
+``stuck_memory=u_strip0.u_elev`` caught strip mutant 100. Note that the run with a stuck 1 in a 512 x 64
+macro cannot catch 100, because the last read (address 511, background 0) then mismatches too, and that
+mismatch reaches ``bist_fail`` without passing through ``fault``.
+
+======= ======== ========================= ================= =================
+Run     Config   Benches                   All modules       Control logic
+======= ======== ========================= ================= =================
+M5      strip    design's bench            29 of 30 (96.7%)  17 of 20 (85%)
+M9      strip    with the stuck-bit runs   29 of 30 (96.7%)  18 of 20 (90%)
+M6      engine   design's bench            26 of 30 (86.7%)  18 of 20 (90%)
+M8      engine   with the stuck-bit runs   27 of 30 (90.0%)  19 of 20 (95%)
+======= ======== ========================= ================= =================
+
+M8 and M9 ran on 3eb1baf with this change. The RTL, the draw and the design's bench are the same as in M5
+and M6. The survivors left cannot be told apart at the ports:
+
+- Strip 5, 93 and 99 are traced above.
+- Engine 1, address bit 4 of ``u_strip2.u_score`` inverted at the pin. Every functional read and write
+  goes through the same pin, so each word is read from where it was written. The memory test writes
+  through the BIST address and leaves the same background in every word, and the interface fixes that a
+  frame does not see data from before it.
+- Engine 16, port A of ``u_strip1.u_colsum1`` enabled in every cycle. The port only reads, so the array
+  does not change. The extra reads fall in cycles whose item has a low valid tag. Such items are never
+  written back, because the write enable follows the tag, and ``window_sums`` uses them in no row, because
+  its totals restart at column 0 and it drops the leaving column for columns 0 to 12. Within a frame
+  ``sample_valid`` stays high from the start to the last row (a missing sample is a void, not a gap in the
+  tags). While ``BIST_EN`` is high the port's enable is not used.
+- Engine 17 and 111, no reset on ``lane_pipeline``'s pop stages and on ``output_framer``'s beat column.
+  With ``test_mode`` low, as the interface requires in functional use, the synchronizer holds the internal
+  reset over at least two rising edges. The pop stages load the zeros that ``site_merge`` drives in reset,
+  and the beat column waits with no beat until the next frame's start clears it.
+
+Not covered: the stuck-bit runs count for mutants and coverage but not at a release, where the design's
+bench alone gives 86.7% and 90% at the engine level and 96.7% and 85% at the strip level, which still pass
+the bars. Gate-level simulation does not run them. The fault is a stuck read-data bit only. Address,
+coupling and write faults are not modelled.

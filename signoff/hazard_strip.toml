@@ -16,6 +16,18 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# Memory tests with a stuck read-data bit in one macro, a different strip in each run. The force reaches
+# into the macro's simulation model, so these runs stay out of the design's bench.
+[[extra_bench]]
+top = "hazard_engine_tb"
+files = ["rtl/common/reset_synchronizer.sv", "rtl/top/stream_input.sv", "rtl/top/config_decoder.sv",
+         "rtl/top/lane_pipeline.sv", "rtl/top/site_merge.sv", "rtl/top/output_framer.sv", "rtl/top/bist_collect.sv",
+         "rtl/top/hazard_engine.sv", "tb/hazard_engine_tb.sv", "tb/memory_fault.sv"]
+plusargs = ["+case=memory_fault +stuck_memory=u_strip0.u_elev +stuck_bit=37 +stuck_value=0",
+            "+case=memory_fault +stuck_memory=u_strip1.u_colsum1 +stuck_bit=12 +stuck_value=1",
+            "+case=memory_fault +stuck_memory=u_strip2.u_score +stuck_bit=30 +stuck_value=0",
+            "+case=memory_fault +stuck_memory=u_strip3.u_rough +stuck_bit=5 +stuck_value=1"]
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/hazard_strip.sdc"]
