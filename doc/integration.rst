@@ -2,56 +2,237 @@ Integration notes
 =================
 
 The engine is delivered as one hard block, ``hazard_engine``, that holds four copies of the hardened
-``hazard_strip``. Chip integration sees only the top's ports, which are listed in the interface document. This
-page collects what the integrator needs beyond the ports.
+``hazard_strip``. Chip integration sees only the top's ports, which the interface document lists with their
+behaviour. This page gives what the integrator needs beyond the ports.
 
-Hand-off views
---------------
+Both levels signed off at commit 529b70d (runs SO5 and SOE5). Every figure below names the run that gave it.
+Figures read from the layout come from the engine's final database of SOE5 (``8_eco.odb``) and its abstract.
 
-The hand-off views below come from the full flow to GDS, which is not in place yet (the README lists it as
-open). Each will be built into ``build/handoff/``:
+Outline and pins
+----------------
 
-============================= ==================================================================
-View                          Contents
-============================= ==================================================================
-hazard_engine.gds             layout of the top, with the four strips and their memories
-hazard_engine.lef             abstract: outline, pins, obstructions
-hazard_engine_{slow,typ,fast} .lib  timing models, one session a corner
-hazard_engine.v               final netlist
-hazard_engine_{slow,fast}.spe f     extracted parasitics
-hazard_engine_{func,shift}.sd c     constraints by mode
-hazard_strip.*                the same views of the strip, for flat timing
-============================= ==================================================================
+The block is a rectangle of 2,802.72 x 3,391.92 um (SOE5). The four strips are stacked north to south in R0,
+strip 0 at the north, each 2,251.68 x 767.34 um, from x = 300.48 um. Their lower edges lie at y = 2,523.78,
+1,695.96, 868.14 and 40.32 um. The top's own cells sit in the west and east margins and the 60 um channels.
 
-The timing views are written from an SDC without a driving cell on ``clk``, in one session for each corner,
-so that the fast view carries the fast clock-to-output.
+Every signal pin is 0.2 x 0.72 um on Metal2 (north edge) or 0.72 x 0.2 um on Metal3 (west and east edges).
+Positions are pin centres along the edge, from the south-west corner.
 
-Clock and reset
----------------
+======= ============================ ===== ======== ======================= =====
+Edge    Ports                        Dir   Layer    Position (um)           Run
+======= ============================ ===== ======== ======================= =====
+north   clk                          in    Metal2   x = 159.36              SOE5
+north   scan_in[7:0]                 in    Metal2   x = 1,121.3 to 1,128.0  SOE5
+north   scan_enable, test_mode,      in    Metal2   x = 1,134.7 to 1,199.0  SOE5
+        bist_start, rst_n
+north   scan_out[7:0], bist_done,    out   Metal2   x = 1,189.4 to 1,200.0  SOE5
+        bist_fail
+west    elev_tdata[15:0]             in    Metal3   y = 2,774.5 to 2,787.1  SOE5
+west    elev_tdata[31:16]            in    Metal3   y = 1,946.3 to 1,958.9  SOE5
+west    elev_tdata[47:32]            in    Metal3   y = 1,372.6 to 1,385.2  SOE5
+west    elev_tdata[63:48]            in    Metal3   y = 544.3 to 556.9      SOE5
+west    elev_tvalid, elev_tuser,     in    Metal3   y = 1,695.1 to 1,696.8  SOE5
+        elev_tlast
+east    score_tdata[31:0],           out   Metal3   y = 1,680.8 to 1,710.2  SOE5
+        score_tvalid, score_tlast,
+        score_tuser[1:0]
+======= ============================ ===== ======== ======================= =====
 
-``clk`` enters on the north edge and is expected from a buffer no stronger than sg13g2_buf_8. The block's
-insertion delay is given by its timing views. ``rst_n`` may be asserted at any time; its release is
-synchronized inside, and the first beat is taken at the third rising edge with ``rst_n`` high.
+Each input lane faces its own strip, so the gridding block's lane k should leave its chip pins near the y range
+of ``elev_tdata[16k+15:16k]``. The south edge has no pin.
 
-Streams
--------
+Blocked layers
+~~~~~~~~~~~~~~
 
-The elevation stream is timed against 3.4 ns of input delay (the gridding block abuts the west edge) and the
-score stream against 4.2 ns of output delay with 40 fF of load (the guidance interconnect lies farther
-away). Neither stream has backpressure. The source must keep the frame timeline of the interface document,
-including the 2,400 idle cycles after each frame's last sample.
+The abstract covers the whole outline with obstructions on every layer from Metal1 to TopMetal2 (SOE5). The
+chip routes nothing over the block, and its channels must pass around it. Inside, the strips block Metal1 to
+TopMetal1, the top's signals run on Metal2 to Metal5 in its margins and channels, and its grid has Metal1
+rails and TopMetal1 and TopMetal2 straps.
+
+Supply
+------
+
+The block has one supply pair, VDD and VSS. Its supply pins are horizontal TopMetal2 straps across the whole
+width, which the chip's grid must join at their west and east ends, since TopMetal2 is blocked over the
+block. The straps end 10.08 um inside the outline, and note that the abstract's TopMetal2 obstruction also
+covers those 10.08 um.
+
+=========== ======= ========== ====================================== ======================= =====
+Pin         Straps  Width      Centres (um)                           Extent in x (um)        Run
+=========== ======= ========== ====================================== ======================= =====
+VDD         85      4.0 um     y = 30.0, then 41.34 to 3,361.34       10.08 to 2,792.64       SOE5
+                               every 40 um                            (the first 269.78 to
+                                                                      2,597.58)
+VSS         84      4.0 um     y = 21.34 to 3,341.34 every 40 um      10.08 to 2,792.64       SOE5
+=========== ======= ========== ====================================== ======================= =====
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Power is taken on the bench's sustained workload (1.379 ms of streaming frames) at the typical corner.
+
+============================================ =============== =====
+Figure                                       Value           Run
+============================================ =============== =====
+hazard_engine, with its four strips          231.3 mW        SOE5
+of which the four strips                     209.3 mW        SOE5
+one hazard_strip on its own                  52.3 mW         SO5
+energy of the workload, whole block          319.0 uJ        SOE5
+============================================ =============== =====
+
+The static IR-drop limit is 3% of the supply per rail for the whole block. Each level is analysed from its
+own supply pins, so the drops of the two levels add, and the limit is shared out between them.
+
+===================================== ========== ========================= =====
+Level                                 Share      Measured                  Run
+===================================== ========== ========================= =====
+hazard_strip                          2.0%       0.047% (0.57 mV)          SO5
+hazard_engine, its own grid           1.0%       0.983% on VDD (11.8 mV)   SOE5
+block, both levels                    3.0%       1.03%                     SO5, SOE5
+===================================== ========== ========================= =====
+
+The block therefore uses 1.03% of the 3% at its straps. Any drop in the chip's grid up to the straps comes on
+top of that. Note that sign-off feeds the engine over the whole length of its TopMetal2 straps. A chip grid
+that joins them only at their ends adds the straps' own drop along 2.8 mm, which the chip's analysis must
+include.
+
+Clock
+-----
+
+``clk`` enters on the north edge and is timed as driven by an sg13g2_buf_8. The tree inside the block is
+built and propagated, and the chip's tree sees the block as one clock pin. The insertion delay below is the
+engine's Liberty view of each corner (``min_clock_tree_path`` and ``max_clock_tree_path``, rising edge),
+beside the mean arrival that sign-off measures at the engine's own registers.
+
+======== ====================== ====================== ========================== =====
+Corner   View, min              View, max              Mean arrival, registers    Run
+======== ====================== ====================== ========================== =====
+slow     2.114 ns               3.938 ns               3.917 ns                   SOE5
+typ      1.364 ns               1.446 ns               2.420 ns                   SOE5
+fast     0.942 ns               1.003 ns               1.606 ns                   SOE5
+======== ====================== ====================== ========================== =====
+
+Note that at the typical and fast corners the views' maximum is the arrival at the clock pin of
+``u_strip0`` (1.447 and 1.000 ns on the SOE5 database), without the strip's own insertion delay, and lies
+below the mean arrival at the registers. Until the views are written again, a chip tree should be balanced
+against the mean arrival column.
+
+Port timing
+-----------
+
+Port budgets count from the mean clock arrival at the engine's registers, not from the edge at ``clk``.
+The budgets below are those of the engine's constraints, and the constraints document gives their reasons.
+
+============================================= ===== ============== ============== ============ =====
+Ports                                         Dir   func, max      shift, max     Min          Run
+============================================= ===== ============== ============== ============ =====
+``elev_*``                                    in    3.4 ns         16.0 ns        0.0 ns       SOE5
+``score_*`` (40 fF load)                      out   4.2 ns         16.0 ns        0.0 ns       SOE5
+scan_enable, test_mode, scan_in, bist_start   in    3.388 ns       16.0 ns        0.0 ns       SOE5
+scan_out, bist_done, bist_fail (20 fF load)   out   3.388 ns       16.0 ns        0.0 ns       SOE5
+============================================= ===== ============== ============== ============ =====
+
+Inputs are driven by an sg13g2_buf_4. ``rst_n`` has no budget: it is asserted asynchronously, and its path to
+the synchronizer is bound to 5.082 ns in func (24.0 ns in shift) with no hold check. Every budget is met at
+every corner in both modes (SOE5).
+
+The hand-off SDC files write each budget as a plain ``set_input_delay`` or ``set_output_delay`` from the
+clock edge at ``clk``. Sign-off reads a budget against the register nearest the mean arrival, with that
+register's late arrival for ``-max`` and its early arrival for ``-min``. The hand-off figure is the budget
+plus that arrival for an input, and the budget minus it for an output, so the files time the ports exactly
+as sign-off does. For example, ``elev_tdata`` at the slow corner has ``-max`` 3.4 + 4.0244 = 7.4244 ns. The
+arrivals are:
+
+======== ============= ============= ============== ================================
+Corner   Mean          Late          Early          Run
+======== ============= ============= ============== ================================
+slow     3.8095 ns     4.0244 ns     3.5944 ns      SOE5 database, hand-off SPEF
+typ      2.4195 ns     2.5589 ns     2.2802 ns      SOE5 database, hand-off SPEF
+fast     1.6488 ns     1.7451 ns     1.5525 ns      SOE5 database, hand-off SPEF
+======== ============= ============= ============== ================================
+
+These come from the hand-off SPEF files and differ slightly from sign-off's own extraction (3.917 ns mean at
+the slow corner in SOE5). The two modes share the same tree, so func and shift files of one corner count from
+the same arrival.
+
+Reset
+-----
+
+``rst_n`` may be asserted at any time and resets the whole engine at once. Its release is synchronized in
+the top: if e1 is the first rising edge of ``clk`` with ``rst_n`` high, the first beat is taken at e3, and a
+packet may start there. The interface document (Reset) gives what a reset clears. In test mode the pin drives
+every reset directly, so the tester must hold ``rst_n`` high through shift and capture.
 
 Test
 ----
 
-There are eight scan chains, scan_in[i] to scan_out[i], each through the four strips and then the top's own
-flip-flops. Shift runs at 25 MHz (the ``shift`` mode, 40 ns) with ``scan_enable`` and ``test_mode`` high and
-``rst_n`` held high. The memories are tested by their own BIST through ``bist_start``, ``bist_done`` and
-``bist_fail``, only while the engine is idle between frames.
+Scan
+~~~~
 
-Power
------
+There are eight chains, ``scan_in[i]`` to ``scan_out[i]``, each through strip 0 to strip 3 and then the top's
+own flip-flops. Every register of both levels is on a chain.
 
-The block has one supply pair, VDD and VSS, on TopMetal2 straps over the whole block. The static IR-drop
-budget is 1.0% of the supply inside the top and 2.0% inside each strip, so the chip's grid may add no more
-than the remainder of its own share.
+================================================ ================================ =====
+Item                                             Value                            Run
+================================================ ================================ =====
+chains                                           8                                PC1
+flip-flops per chain                             1,961 or 1,962                   PC1
+shift clock                                      25 MHz (40 ns, ``shift`` mode)   SOE5
+setup slack in shift, slow corner                +18.48 ns                        SOE5
+hold slack in shift, fast corner                 +0.071 ns                        SOE5
+================================================ ================================ =====
+
+Shift runs with ``scan_enable`` and ``test_mode`` high and ``rst_n`` high. In test mode every memory is held
+quiet, so shifting never writes one. At-speed capture uses the functional clock with ``test_mode`` high,
+``scan_enable`` low and ``rst_n`` high, so its paths are those of ``func``. A chain is loaded by 1,962 shift
+cycles, and the scan shift simulation of the final netlists (PC1) shifts 0011 and random bits through every
+chain.
+
+Memory test
+~~~~~~~~~~~
+
+The five memories of every strip are tested by their own March test, started from the pins:
+
+1. Release ``rst_n`` and keep ``test_mode`` and ``scan_enable`` low.
+2. Raise ``bist_start`` for at least one cycle. The request waits until the engine is idle, which is when no
+   packet, frame or minimum gap after a frame is in progress.
+3. From the grant ``bist_done`` is low. After 5,120 to 5,400 cycles it goes high.
+4. Read ``bist_fail``: 1 if any strip found a fault. Both outputs hold until the next grant or reset.
+
+A frame that starts during the test is dropped and flagged, and the memories hold test data afterwards, which
+the next frame does not see (interface document, Memory test). Note that the bench cannot give a memory a
+fault, so ``bist_fail`` has only been seen low in simulation.
+
+Hand-off views
+--------------
+
+``make handoff`` fills ``build/handoff/hazard_engine`` and ``build/handoff/hazard_strip`` and checks both
+folders. Each folder's ``MANIFEST`` names the commit, the corners, how each view was made and what it leaves
+out, and lists every file with its SHA-256 (``sha256sum --check`` reads those lines). The engine's GDS holds
+the strips whole and its timing views model them, but its netlist instantiates ``hazard_strip``, so the
+strip's folder is needed wherever that netlist is read with the strips inside, as in flat timing.
+
+=============================================== ======================================================= ======================
+File                                            Contents                                                Rebuilt by
+=============================================== ======================================================= ======================
+hazard_engine.gds                               layout with the four strips and their memories          ``make gds-engine``
+hazard_engine.lef                               abstract: outline, pins, obstructions                   ``make views-engine``
+hazard_engine.v                                 final netlist, instantiating hazard_strip               ``make views-engine``
+hazard_engine_slow.lib, _typ.lib, _fast.lib     timing views, one session a corner, func mode           ``make views-engine``
+hazard_engine_slow.spef, _typ.spef, _fast.spef  parasitics of the engine's own nets, one a corner       ``make views-engine``
+hazard_engine_func_slow.sdc and the other five  constraints, one a mode (func, shift) and corner        ``make handoff``
+hazard_strip.*                                  the same views of the strip                             ``make gds-strip``,
+                                                                                                        ``views-strip``,
+                                                                                                        ``spef-strip``
+=============================================== ======================================================= ======================
+
+Each corner's Liberty view and SPEF file are written on that corner's parasitics, the flow's extraction
+rules with coupling and ground capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner.
+The memories are timed on the kit's own data of each corner, so no view is an estimate. Note that the
+kit's fast memory corner is at -55 C while the fast standard cells are at -40 C.
+
+The SDC files are generated by ``flow/report/handoff_sdc.tcl``, which reads the engine's constraints on the
+final database with the folder's SPEF of the corner, one OpenROAD session a mode and corner. They need no
+other file: the hand-off check fails a folder whose SDC sources a file from outside it
+(``make handoff-check-fails`` shows it on a bad case). The approved cell list and its check are handed over
+too, and the approved cell library document says how to run them on the chip's netlists.

@@ -299,6 +299,27 @@ Power
 The static IR-drop limit of 3% per rail is shared between the levels, since their drops add: the strip takes
 2.0% and the top 1.0%.
 
+Size
+----
+
+The plan counted 16,000 cells in each strip and 9,000 in the top, about 73,000 in all. The measured design is
+smaller at the top. With LIST_DEPTH 9, chosen so that a strip comes nearest its 16,000 cells (runs S1 to S4),
+the strip synthesizes to 15,932 logic cells and the top to 7,419, about 7,400 against the planned 9,000. Over
+the four strips and the top that makes 71,147 cells, about 71,000 (SO5, SOE5). Placement, the clock tree
+and repair then add buffers, hold cells and antenna diodes, which gives 22,516 placed cells in each strip and
+14,037 in the top.
+
+The design is neither padded nor cut to meet the plan. The top needs fewer cells than were estimated, and no
+logic was added to close the gap.
+
+======================== ====================== ============================ =========
+Level                    Planned cells          Measured logic cells         Run
+======================== ====================== ============================ =========
+hazard_strip, each       16,000                 15,932                       SO5
+hazard_engine, own       9,000                  7,419                        SOE5
+all levels               73,000                 71,147                       SOE5
+======================== ====================== ============================ =========
+
 Budgets
 -------
 
@@ -310,7 +331,7 @@ site-list insertion      score and spacing compares against every entry, then se
                          cycle, within about 6 ns at the slow corner without four-input gates
 hold repair              below 10% of cell area per level; macro inputs covered by the 1.0 ns advance, checked
                          against the Liberty hold tables at both corners; scan chains by leaf order
-cells                    strip 16,000 each, top 9,000; LIST_DEPTH 9 set from the first synthesis
+cells                    strip 16,000 each, top 9,000; LIST_DEPTH 9 set from the first synthesis (see Size)
 IR drop                  3% in total, of which the strip takes 2.0% and the top 1.0%
 throughput               8 + 78,624 + 2,400 = 81,032 cycles, 0.687 ms per frame at the minimum gap
 latency                  1,884 cycles plus the pipeline depth, against 15 x 156 + 40 = 2,380

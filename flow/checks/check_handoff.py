@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Fails a hand-off folder whose manifest leaves out an expected file, names no commit or has a line it
-cannot read, or whose files are missing, empty, unlisted or changed since the manifest was written."""
+cannot read, whose files are missing, empty, unlisted or changed since the manifest was written, or whose
+SDC files read a file from outside the folder."""
 import argparse
 import hashlib
 import os
@@ -8,9 +9,11 @@ import re
 import sys
 
 CORNERS = ("slow", "typ", "fast")
+MODES = ("func", "shift")
 COMMIT = re.compile(r"\bcommit [0-9a-f]{40}\b")
 TABLE = "Files (SHA-256):"
 ENTRY = re.compile(r"^([0-9a-f]{64})  (\S+)$")
+READS = re.compile(r"(?:^|[\[;])\s*(source|read_sdc|include)\s+(?:-\S+\s+)*(\S+)")
 
 
 def expected_files(level):
@@ -18,7 +21,7 @@ def expected_files(level):
     names += [f"{level}_{corner}.lib" for corner in CORNERS]
     names.append(f"{level}.v")
     names += [f"{level}_{corner}.spef" for corner in CORNERS]
-    names.append(f"{level}.sdc")
+    names += [f"{level}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     return names
 
 
@@ -28,6 +31,33 @@ def sha256(path):
         for block in iter(lambda: stream.read(1 << 20), b""):
             digest.update(block)
     return digest.hexdigest()
+
+
+def outside_reads(folder, name):
+    """Each file that an SDC sources or reads and that does not lie in the folder."""
+    found = []
+    inside = os.path.abspath(folder) + os.sep
+    statement, first = "", 0
+    for number, line in enumerate(open(os.path.join(folder, name), errors="replace").read().splitlines(), 1):
+        if not statement:
+            first = number
+        if line.endswith("\\"):
+            statement += line[:-1] + " "
+            continue
+        statement, line = "", statement + line
+        if line.lstrip().startswith("#"):
+            continue
+        for command, target in READS.findall(line):
+            target = target.strip("{}\"]")
+            verb = {"source": "sources", "read_sdc": "reads", "include": "includes"}[command]
+            path = os.path.abspath(os.path.join(folder, target))
+            if "$" in target or "[" in target:
+                found.append(f"{name}:{first}: {verb} a computed path {target}")
+            elif not path.startswith(inside):
+                found.append(f"{name}:{first}: {verb} {target}, outside the folder")
+            elif not os.path.isfile(path):
+                found.append(f"{name}:{first}: {verb} {target}, which the folder does not hold")
+    return found
 
 
 def read_manifest(path, problems):
@@ -79,6 +109,8 @@ def main():
             problems.append(f"{name}: missing")
         elif os.path.getsize(path) == 0:
             problems.append(f"{name}: empty")
+        elif name.endswith(".sdc"):
+            problems += outside_reads(folder, name)
 
     for name, digest in sorted(listed.items()):
         path = os.path.join(folder, name)

@@ -11,6 +11,7 @@ ROOT = Path(__file__).resolve().parents[2]
 COMMITTED = ROOT / "flow" / "library" / "approved_cells.txt"
 CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 SERIES_LIMIT = 4
+RULES = ["four_in_series", "tristate", "latch", "delay", "largest_buffer", "largest_inverter"]
 
 
 class KitError(Exception):
@@ -219,9 +220,11 @@ def derive(folder):
         raise KitError(f"cells without a transistor netlist: {' '.join(missing)}")
 
     removed = {}
+    matched = {rule: [] for rule in RULES}
 
     def remove(name, rule, detail):
         removed.setdefault(name, (rule, detail))
+        matched[rule].append(name)
 
     for name in names:
         cell, about = netlist[name], info[name]
@@ -251,7 +254,7 @@ def derive(folder):
         remove(top[0], f"largest_{kind}", f"output devices {largest:.2f} um wide")
 
     approved = [name for name in sorted(names) if name not in removed]
-    return texts, groups, approved, removed
+    return texts, groups, approved, removed, matched
 
 
 # Outputs
@@ -281,6 +284,18 @@ def restricted_liberty(text, cells, removed, corner):
     return header + "".join(kept)
 
 
+def rule_counts(matched, removed, total):
+    """Cells that each rule matches, and those that no earlier rule had already removed."""
+    first = {}
+    for name, (rule, _) in removed.items():
+        first[rule] = first.get(rule, 0) + 1
+    lines = [f"{'rule':<18}{'matches':>8}{'removes':>8}"]
+    for rule in RULES:
+        lines.append(f"{rule:<18}{len(matched[rule]):>8}{first.get(rule, 0):>8}")
+    lines.append(f"{'total':<18}{sum(len(names) for names in matched.values()):>8}{len(removed):>8}  of {total} kit cells")
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", type=Path, help="folder for the restricted Liberty files and lists")
@@ -290,7 +305,7 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        texts, groups, approved, removed = derive(kit_folder())
+        texts, groups, approved, removed, matched = derive(kit_folder())
     except (KitError, OSError, ValueError) as error:
         print(f"make_library: {error}", file=sys.stderr)
         return 2
@@ -301,6 +316,8 @@ def main():
         rule, detail = removed[name]
         print(f"removed  {name:<{width}}  {rule:<16}  {detail}")
     print(f"approved {len(approved)} of {len(approved) + len(removed)} cells")
+    counts = rule_counts(matched, removed, len(approved) + len(removed))
+    print(counts, end="")
 
     if arguments.out:
         arguments.out.mkdir(parents=True, exist_ok=True)
@@ -311,6 +328,7 @@ def main():
         (arguments.out / "dont_use.txt").write_text("".join(f"{name}\n" for name in sorted(removed)))
         (arguments.out / "removed_cells.txt").write_text(
             "".join(f"{name} {removed[name][0]} {removed[name][1]}\n" for name in sorted(removed)))
+        (arguments.out / "rule_counts.txt").write_text(counts)
         print(f"wrote {arguments.out}")
 
     if arguments.update:
