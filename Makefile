@@ -86,7 +86,7 @@ THREADS := 4
 STAGES := flow/stages
 STRIP_PNR := build/hazard_strip/pnr
 ENGINE_PNR := build/hazard_engine/pnr
-STAGE_COMMON := $(STAGES)/paths.tcl $(STAGES)/load.tcl $(STAGES)/physical.tcl $(wildcard $(LIBRARY)/*.lib)
+STAGE_COMMON := $(STAGES)/paths.tcl $(STAGES)/extract.tcl $(STAGES)/load.tcl $(STAGES)/physical.tcl $(wildcard $(LIBRARY)/*.lib)
 
 # $(1) output folder, $(2) stage name, $(3) script, $(4) inputs, $(5) extra environment
 define stage
@@ -220,6 +220,19 @@ images:
 	  $$PYTHON_EXE flow/report/layout_image.py $(ENGINE_PNR)/boxes.txt doc/images/hazard_engine_place.png 800; \
 	fi
 
+# Engine clock regions on sign-off's parasitics, one session a corner
+# Written to runs/clock_regions_CORNER.txt, which the run records quote.
+ENGINE_SPEF_typ ?= build/signoff/hazard_engine/parasitics/typ_1p20V_25C.spef
+.PHONY: clock-report
+clock-report:
+	@mkdir -p build/checks/clock_report
+	$(foreach corner,slow typ fast,env ODB=$(CURDIR)/$(ENGINE_CHECK_ODB) SPEF=$(CURDIR)/$(ENGINE_SPEF_$(corner)) \
+	  STRIP_LIB=$(CURDIR)/$(STRIP_VIEWS)/hazard_strip_$(corner).lib SDC=$(CURDIR)/flow/constraints/hazard_engine.sdc \
+	  CORNER=$(corner) REPORT=$(CURDIR)/runs/clock_regions_$(corner).txt \
+	  openroad -exit -no_init -threads $(THREADS) flow/report/clock_report.tcl > build/checks/clock_report/$(corner).log 2>&1 \
+	  || { tail -5 build/checks/clock_report/$(corner).log; exit 1; }; )
+	cat runs/clock_regions_slow.txt runs/clock_regions_typ.txt runs/clock_regions_fast.txt
+
 # Cell-list check on the placed databases, repair buffers and scan cells included
 .PHONY: check-cells-placed
 check-cells-placed: place-strip
@@ -287,8 +300,8 @@ finish-engine: route-engine
 
 # Clock balance and hold on the extracted routes
 eco-engine: finish-engine
-	$(call stage,$(ENGINE_PNR),7_eco,$(STAGES)/engine_eco.tcl,$(ENGINE_PNR)/6_final.odb $(ENGINE_PNR)/6_final.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=6_final ECO_TO=7_eco)
-	$(call stage,$(ENGINE_PNR),8_eco,$(STAGES)/engine_eco.tcl,$(ENGINE_PNR)/7_eco.odb $(ENGINE_PNR)/7_eco.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=7_eco ECO_TO=8_eco)
+	$(call stage,$(ENGINE_PNR),7_eco,$(STAGES)/engine_eco.tcl,$(ENGINE_PNR)/6_final.odb $(ENGINE_PNR)/6_final_slow.spef $(ENGINE_PNR)/6_final_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=6_final ECO_TO=7_eco)
+	$(call stage,$(ENGINE_PNR),8_eco,$(STAGES)/engine_eco.tcl,$(ENGINE_PNR)/7_eco.odb $(ENGINE_PNR)/7_eco_slow.spef $(ENGINE_PNR)/7_eco_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=7_eco ECO_TO=8_eco)
 
 gds-engine: eco-engine gds-strip
 	$(call stream,build/hazard_engine,hazard_engine,$(CURDIR)/$(STRIP_VIEWS)/hazard_strip.lef,$(CURDIR)/build/hazard_strip/final.gds,8_eco)
@@ -307,7 +320,7 @@ check-cells-final:
 	$(PYTHON) flow/library/check_cells.py build/hazard_strip/final.odb build/hazard_engine/final.odb
 
 signoff: signoff-strip signoff-engine
-	$(MAKE) check-cells-final project-checks flat-timing-annotation-fails handoff
+	$(MAKE) check-cells-final project-checks flat-timing-annotation-fails handoff clock-report
 
 include flow/views.mk
 include flow/handoff.mk

@@ -9,6 +9,14 @@
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 set clock_dbu $dbu
+
+# Clock wire estimate
+# The platform gives clock wires 2.49 ohm/um, four times what the extracted trunk shows. In SOE5 the
+# trunk, feed and tap wires over 200 um (13.5 mm on Metal2 and Metal3) extracted at 0.65 ohm/um and
+# 0.134 fF/um, so the tree stage saw the strips' pins up to 0.35 ns late and padded every other region
+# to match. The trunk is balanced here on the extracted figures, with the slow corner's 12% more
+# capacitance.
+set_wire_rc -clock -resistance 0.65e-3 -capacitance 0.150e-3
 set trunk_master [$db findMaster sg13g2_buf_8]
 # Longest trunk wire between two buffers, um
 set trunk_step 450.0
@@ -132,10 +140,17 @@ for {set index 0} {$index < 4} {incr index} {
   if {$length > $trunk_step} {
     set from [clock_path clk_trunk_strip${index} [list [list $spine_x $from_y] [list $spine_x [expr {($y + $from_y) / 2.0}]]] $from]
   }
-  foreach region [list strip$index channel$index] {
-    dict set tap_parent $region $from
-    dict set tap_point $region [list $spine_x $y]
-  }
+  dict set tap_parent channel$index $from
+  dict set tap_point channel$index [list $spine_x $y]
+
+  # The strip's clock pin lies mid-way along its north edge, some 1 mm from the spine. Its tap stands
+  # beside the pin and the feed runs along the channel, so the pin sees a sharp edge and no long
+  # unbuffered wire.
+  set pin [[[lindex $strips $index] findITerm clk] getBBox]
+  set pin_x [expr {[$pin xCenter] / double($dbu)}]
+  dict set tap_parent strip$index [clock_path clk_feed_strip$index \
+    [list [list $spine_x $y] [list [expr {$pin_x - 60.0}] $y]] $from]
+  dict set tap_point strip$index [list $pin_x $y]
 }
 dict set tap_parent west $root_net
 dict set tap_point west [list [expr {$spine_x + 10.0}] $root_y]
@@ -187,7 +202,8 @@ dict for {region sinks} $regions {
 }
 
 # Padding
-# Placement wires misjudge the long trunk wires, so the ECO stage pads again on the extracted routes.
+# Each region is padded once, here. The ECO reports the regions' arrivals on the extracted routes and
+# adds no clock cell.
 set_propagated_clock [all_clocks]
 clock_balance $regions [clock_strip_insertion $::env(STRIP_LIB_SLOW)] {estimate_parasitics -placement}
 detailed_placement

@@ -1,4 +1,4 @@
-# hazard_engine ECO on the routed database: clock regions padded again, hold repaired, nets rerouted
+# hazard_engine ECO on the routed database: slew, load and hold repaired, nets rerouted
 
 # ECO_FROM names the routed database and its SPEF, ECO_TO the stage written. A round's new nets have no
 # parasitics while it repairs, so a second round checks them on their own extraction.
@@ -31,7 +31,7 @@ set clock_dbu [$block getDbUnitsPerMicron]
 # The finishing stage's extraction is read from its SPEF file. Extracting here would rewrite the routes
 # in the database, which the detailed router then cannot read (DRT-1010 at the strips' pins).
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/$from.spef
+  read_spef -corner $corner $out/${from}_$corner.spef
 }
 report_parasitic_annotation
 report_worst_slack -max
@@ -52,36 +52,45 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # Clock regions
-# On placement wires the tree stage judged the long trunk wires too slow against the extraction, which
-# left the east margin early. The regions are traced from their taps and padded again on the extracted
-# wires. A new pad's short net has no parasitics here, which the extraction at the end covers.
-set regions [dict create]
+# The tree stage balanced the regions on wire estimates taken from the extracted trunk. Their mean
+# arrivals are reported here on the extracted routes, and no clock cell is added.
+set insertion [clock_strip_insertion $::env(STRIP_LIB_SLOW)]
 foreach inst [$block getInsts] {
   if {[regexp {^clk_tap_(.+)$} [$inst getName] -> region]} {
-    dict set regions $region [clock_region_sinks $region]
+    puts [format "eco: clock region %s, mean arrival %.3f ns at slow" $region \
+      [clock_region_arrival [clock_region_sinks $region] $insertion]]
   }
 }
-set pads [clock_balance $regions [clock_strip_insertion $::env(STRIP_LIB_SLOW)] {}]
-puts "eco: [llength $pads] clock pads"
 
 # Slew and load
-# Global-route wires understated the settings nets that run from the lane stages to all four strips:
-# extracted, 44 of their drivers exceeded 600 fF at the slow corner, where sign-off also scales the
-# capacitance by 1.12, hence the margins. The scan controls are free here: under the functional case
-# analysis repair passes their nets by (EE2 left the test_mode net at 4.04 ns of slew).
+# As in the route stage, with the scan controls free and every net held to a tenth of the period.
 set ::SIGNOFF_MODE flow
 unset_case_analysis [get_ports {scan_enable test_mode}]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+set_max_transition 0.85 [current_design]
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+  }
+}
 repair_design -slew_margin 20 -cap_margin 20
 
-# Hold
-# Shift paths first with the scan controls free, then func, as in the earlier stages.
+# Setup and hold
+# Hold on the shift paths first with the scan controls free, then setup and hold in func, as in the
+# earlier stages.
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 set ::SIGNOFF_MODE func
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
+
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
 
 # Legalization of the new and resized cells only
 set locked {}
@@ -163,11 +172,10 @@ write_def $out/$to.def
 write_verilog $out/$to.v
 
 # Extracted timing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $out/$to.spef
+source $stages/extract.tcl
+write_corner_spefs $out/$to {slow fast}
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/$to.spef
+  read_spef -corner $corner $out/${to}_$corner.spef
 }
 report_parasitic_annotation
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $out/${to}_setup.rpt

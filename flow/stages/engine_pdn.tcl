@@ -32,4 +32,59 @@ add_pdn_connect -grid strips -layers {TopMetal1 TopMetal2}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# Rails along the strips
+# A via stack cannot stand within a few microns of a strip, so a rail on the row next to a strip edge
+# may get no via over the strip's width and is fed only from the margins, 2.3 mm apart. In SOE5 the
+# VDD rail along the top of channel 2 dropped 11.8 mV (0.98%) that way. A row with such a rail is kept
+# free of cells over that span.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set rail_vias {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set via [$box getBlockVia]
+      if {$via eq "NULL" || [[$via getBottomLayer] getName] ne "Metal1"} {
+        continue
+      }
+      dict lappend rail_vias [expr {([$box yMin] + [$box yMax]) / 2}] [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+  }
+}
+set strip_box [[$block findInst u_strip0] getBBox]
+set blocked 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x0 [expr {max([$box xMin], [$strip_box xMin])}]
+  set x1 [expr {min([$box xMax], [$strip_box xMax])}]
+  if {$x1 <= $x0} {
+    continue
+  }
+  foreach rail [list [$box yMin] [$box yMax]] {
+    set fed 0
+    dict for {y xs} $rail_vias {
+      if {abs($y - $rail) > $dbu / 10} {
+        continue
+      }
+      foreach x $xs {
+        if {$x > $x0 && $x < $x1} {
+          set fed 1
+          break
+        }
+      }
+    }
+    if {!$fed} {
+      odb::dbBlockage_create $block $x0 [$box yMin] $x1 [$box yMax]
+      incr blocked
+      puts [format "pdn: row %s at y %.2f um has an unfed rail between x %.1f and %.1f um, kept free of cells" \
+        [$row getName] [expr {[$box yMin] / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$x1 / double($dbu)}]]
+      break
+    }
+  }
+}
+puts "pdn: $blocked rows kept free of cells along the strips"
 write_db $out/2_pdn.odb

@@ -33,9 +33,7 @@ source $stages/scan_stitch.tcl
 # Scan controls to the strips
 # scan_enable and test_mode run from the north edge to all four strips, some 3 mm. Each strip pin gets a
 # buffer of its own beside the pin, so that the trunk carries buffer inputs only and the antenna diode
-# that the route stage puts at a strip pin sits on a short net. Under the functional SDC's case analysis
-# buffer_ports and repair_design pass both controls by (EE2 left test_mode unbuffered, 4.04 ns of slew at
-# sign-off), so the SDC is read in the flow mode, with both free, before the port buffers go in.
+# that the route stage puts at a strip pin sits on a short net.
 set dbu [$block getDbUnitsPerMicron]
 foreach port {scan_enable test_mode} {
   for {set index 0} {$index < 4} {incr index} {
@@ -48,9 +46,6 @@ foreach port {scan_enable test_mode} {
       -net_name ${port}_strip$index
   }
 }
-set ::SIGNOFF_MODE flow
-unset_case_analysis [get_ports {scan_enable test_mode}]
-read_sdc $::env(SDC)
 
 # rst_n is asynchronous and bounded by set_max_delay in the SDC.
 set asynchronous_inputs {rst_n}

@@ -32,12 +32,11 @@ if {$corner eq "slow"} {
 }
 
 # Parasitics
-# A routed database is extracted with the platform's rules, a placed one is estimated. extract_parasitics
-# only fills the database, so the timer reads the extraction back from the SPEF file.
+# A routed database is extracted at the corner, a placed one is estimated. extract_parasitics only
+# fills the database, so the timer reads the extraction back from the SPEF file.
 if {$::env(VIEW_EXTRACT)} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-  write_spef $out/views/hazard_engine_$corner.spef
+  source $stages/extract.tcl
+  write_corner_spefs $out/views/hazard_engine [list $corner]
   read_spef $out/views/hazard_engine_$corner.spef
   report_parasitic_annotation
 } else {

@@ -37,12 +37,11 @@ write_def $out/6_final.def
 write_verilog $out/6_final.v
 
 # Extracted timing
-# extract_parasitics only fills the database, so the timer reads the extraction back from a SPEF file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $out/6_final.spef
+# extract_parasitics only fills the database, so the timer reads each corner back from its SPEF file.
+source $stages/extract.tcl
+write_corner_spefs $out/6_final {slow fast}
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/6_final.spef
+  read_spef -corner $corner $out/6_final_$corner.spef
 }
 report_parasitic_annotation
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded > $out/6_final_setup.rpt

@@ -33,7 +33,12 @@ if {[llength $findings] > 0} {
 
 # Port buffers
 # Every port that switches meets a buffer, so its load and drive are the buffer's whatever the logic
-# behind it. The buffers start at their port and are legalized with the rest.
+# behind it. buffer_ports passes inputs under case analysis by, so the SDC is read in the flow mode
+# first, with scan_enable and test_mode free. The buffers start at their port and are legalized with
+# the rest.
+set ::SIGNOFF_MODE flow
+unset_case_analysis [get_ports {scan_enable test_mode}]
+read_sdc $::env(SDC)
 set block [ord::get_db_block]
 set before {}
 foreach inst [$block getInsts] {
@@ -60,10 +65,7 @@ foreach inst [$block getInsts] {
 
 # Electrical repair with the scan controls free
 # In func the case analysis holds scan_enable and test_mode constant and repair would leave their nets
-# unbuffered, so slew, load and fanout are repaired with both free, as shift drives them.
-set ::SIGNOFF_MODE flow
-unset_case_analysis [get_ports {scan_enable test_mode}]
-read_sdc $::env(SDC)
+# unbuffered, so slew, load and fanout are repaired in the flow mode, as shift drives them.
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
 

@@ -34,18 +34,35 @@ global_route -guide_file $out/5_route.guide -congestion_report_file $out/5_conge
 write_db $out/5_1_global_route.odb
 
 # Repair on global-route parasitics
-# Each repair is legalized and its nets routed again incrementally. Hold is repaired with the scan
-# controls free first, for the shift paths, then setup and hold in func.
-estimate_parasitics -global_routing
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-
+# Each repair is legalized and its nets routed again incrementally. Slew, load and hold are repaired
+# with the scan controls free first, for the shift paths, then setup and hold in func.
 set ::SIGNOFF_MODE flow
 unset_case_analysis [get_ports {scan_enable test_mode}]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# Slew and load
+# The library allows 2.5 ns of slew. The engine's long nets across the channels reached 1.0 ns on the
+# extracted routes (SOE5) and cost its worst path 0.3 ns, so repair holds every net to a tenth of the
+# period. Global-route wires understated the settings nets that run to all four strips, whose load the
+# ECO then had to repair, hence the wider margins: sign-off's slow corner alone adds 12% of capacitance.
+set_max_transition 0.85 [current_design]
+
+# The clock nets keep the tree as built and balanced. Left open, repair put a length buffer into the
+# engine's trunk ahead of channel 2 and strip 2 and made both 0.2 ns late.
+set clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    lappend clock_nets $net
+  }
+}
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 30
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
 estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 0.03 -max_buffer_percent 20
 set ::SIGNOFF_MODE func
@@ -62,6 +79,10 @@ report_worst_slack -max
 report_worst_slack -min
 
 # Antennas
+# Diodes go on clock nets too, so the hold on them ends here.
+foreach net $clock_nets {
+  $net setDoNotTouch 0
+}
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 check_antennas
 

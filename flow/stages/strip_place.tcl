@@ -16,3 +16,12 @@ write_db $out/3_1_global.odb
 source $stages/scan_stitch.tcl
 
 source $stages/place_repair.tcl
+
+# Each scan control port drives its own port buffer and nothing else.
+set block [ord::get_db_block]
+foreach port {scan_enable test_mode} {
+  set loads [lmap iterm [[[$block findBTerm $port] getNet] getITerms] {[[$iterm getInst] getMaster] getName}]
+  if {[llength $loads] != 1 || ![string match "sg13g2_buf_*" [lindex $loads 0]]} {
+    error "strip_place: port $port drives $loads, not one port buffer"
+  }
+}
