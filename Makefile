@@ -293,7 +293,7 @@ cts-engine: place-engine
 	$(call stage,$(ENGINE_PNR),4_cts,$(STAGES)/cts.tcl,$(ENGINE_PNR)/3_place.odb flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/engine_clock.tcl $(STAGES)/clock_balance.tcl $(STAGES)/scan_order.tcl,$(ENGINE_ENV) CLOCK_TREE=$(CURDIR)/$(STAGES)/engine_clock.tcl)
 
 route-engine: cts-engine
-	$(call stage,$(ENGINE_PNR),5_route,$(STAGES)/route.tcl,$(ENGINE_PNR)/4_cts.odb flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/engine_diodes.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 METAL2_RESERVE=0.3 PRE_ROUTE=$(CURDIR)/$(STAGES)/engine_diodes.tcl)
+	$(call stage,$(ENGINE_PNR),5_route,$(STAGES)/route.tcl,$(ENGINE_PNR)/4_cts.odb flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/engine_diodes.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 METAL2_RESERVE=0.3 PRE_ROUTE=$(CURDIR)/$(STAGES)/engine_diodes.tcl CLOCK_HOLD='^clk_(trunk|feed|pad|tap)_')
 
 finish-engine: route-engine
 	$(call stage,$(ENGINE_PNR),6_finish,$(STAGES)/finish.tcl,$(ENGINE_PNR)/5_route.odb flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS),$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5)
@@ -301,7 +301,7 @@ finish-engine: route-engine
 # Clock balance and hold on the extracted routes
 eco-engine: finish-engine
 	$(call stage,$(ENGINE_PNR),7_eco,$(STAGES)/engine_eco.tcl,$(ENGINE_PNR)/6_final.odb $(ENGINE_PNR)/6_final_slow.spef $(ENGINE_PNR)/6_final_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=6_final ECO_TO=7_eco)
-	$(call stage,$(ENGINE_PNR),8_eco,$(STAGES)/engine_eco.tcl,$(ENGINE_PNR)/7_eco.odb $(ENGINE_PNR)/7_eco_slow.spef $(ENGINE_PNR)/7_eco_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=7_eco ECO_TO=8_eco)
+	$(call stage,$(ENGINE_PNR),8_eco,$(STAGES)/engine_eco.tcl,$(ENGINE_PNR)/7_eco.odb $(ENGINE_PNR)/7_eco_slow.spef $(ENGINE_PNR)/7_eco_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=7_eco ECO_TO=8_eco ECO_RESIZE_ONLY=1)
 
 gds-engine: eco-engine gds-strip
 	$(call stream,build/hazard_engine,hazard_engine,$(CURDIR)/$(STRIP_VIEWS)/hazard_strip.lef,$(CURDIR)/build/hazard_strip/final.gds,8_eco)

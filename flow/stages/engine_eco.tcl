@@ -76,6 +76,13 @@ foreach net [$block getNets] {
     lappend clock_nets $net
   }
 }
+
+# A net that a round creates has no parasitics until the next round extracts it. The last round therefore
+# only resizes: in SOE6 a sg13g2_buf_1 repeater that it inserted drove 3.48 ns of slew.
+set resize_only [expr {[info exists ::env(ECO_RESIZE_ONLY)] && $::env(ECO_RESIZE_ONLY)}]
+if {$resize_only} {
+  set_dont_use [get_lib_cells {*/sg13g2_buf_* */sg13g2_inv_*}]
+}
 repair_design -slew_margin 20 -cap_margin 20
 
 # Setup and hold
@@ -86,6 +93,9 @@ set ::SIGNOFF_MODE func
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+if {$resize_only} {
+  unset_dont_use [get_lib_cells {*/sg13g2_buf_* */sg13g2_inv_*}]
+}
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 
 foreach net $clock_nets {

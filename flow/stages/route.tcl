@@ -48,11 +48,19 @@ set_propagated_clock [all_clocks]
 # ECO then had to repair, hence the wider margins: sign-off's slow corner alone adds 12% of capacitance.
 set_max_transition 0.85 [current_design]
 
+# Where the region trees are left to repair, their pins are held to sign-off's 150 ps at the typical
+# corner, which is about 0.25 ns at the slow corner that repair reads.
+if {[info exists ::env(CLOCK_HOLD)]} {
+  set_max_transition 0.25 -clock_path [all_clocks]
+}
+
 # The clock nets keep the tree as built and balanced. Left open, repair put a length buffer into the
-# engine's trunk ahead of channel 2 and strip 2 and made both 0.2 ns late.
+# engine's trunk ahead of channel 2 and strip 2 and made both 0.2 ns late. CLOCK_HOLD narrows the hold
+# to the nets that it matches, so that repair still mends the slew of the engine's region trees.
 set clock_nets {}
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] eq "CLOCK"
+      && (![info exists ::env(CLOCK_HOLD)] || [regexp $::env(CLOCK_HOLD) [$net getName]])} {
     $net setDoNotTouch 1
     lappend clock_nets $net
   }
