@@ -149,7 +149,7 @@ model-test:
 # Sign-off groups that need only the sources
 .PHONY: function
 function:
-	signoff run signoff/hazard_engine.toml --only lock,design,bench,mutants --out build/ci/engine_function
+	signoff run signoff/hazard_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/engine_function
 	signoff run signoff/hazard_strip.toml --only lock,design --out build/ci/strip_function
 
 # Constraints and taps before routing
@@ -300,8 +300,8 @@ finish-engine: route-engine
 
 # Clock balance and hold on the extracted routes
 eco-engine: finish-engine
-	$(call stage,$(ENGINE_PNR),7_eco,$(STAGES)/engine_eco.tcl,$(ENGINE_PNR)/6_final.odb $(ENGINE_PNR)/6_final_slow.spef $(ENGINE_PNR)/6_final_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=6_final ECO_TO=7_eco)
-	$(call stage,$(ENGINE_PNR),8_eco,$(STAGES)/engine_eco.tcl,$(ENGINE_PNR)/7_eco.odb $(ENGINE_PNR)/7_eco_slow.spef $(ENGINE_PNR)/7_eco_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=7_eco ECO_TO=8_eco ECO_RESIZE_ONLY=1)
+	$(call stage,$(ENGINE_PNR),7_eco,$(STAGES)/engine_eco.tcl,$(ENGINE_PNR)/6_final.odb $(ENGINE_PNR)/6_final_slow.spef $(ENGINE_PNR)/6_final_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=6_final ECO_TO=7_eco CLOCK_HOLD='^clk_(trunk|feed|pad|tap)_')
+	$(call stage,$(ENGINE_PNR),8_eco,$(STAGES)/engine_eco.tcl,$(ENGINE_PNR)/7_eco.odb $(ENGINE_PNR)/7_eco_slow.spef $(ENGINE_PNR)/7_eco_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=7_eco ECO_TO=8_eco ECO_RESIZE_ONLY=1 CLOCK_HOLD='^clk_(trunk|feed|pad|tap)_')
 
 gds-engine: eco-engine gds-strip
 	$(call stream,build/hazard_engine,hazard_engine,$(CURDIR)/$(STRIP_VIEWS)/hazard_strip.lef,$(CURDIR)/build/hazard_strip/final.gds,8_eco)

@@ -63,27 +63,87 @@ foreach inst [$block getInsts] {
 }
 
 # Slew and load
-# As in the route stage, with the scan controls free and every net held to a tenth of the period.
+# As in the route stage, with the scan controls free, every net held to a tenth of the period and the hand-
+# built trunk left alone. The region trees are repaired for slew: in SOE6 a leaf of channel 2 reached
+# 196 ps at the typical corner on the extracted routes, which the global-route wires had not shown.
 set ::SIGNOFF_MODE flow
 unset_case_analysis [get_ports {scan_enable test_mode}]
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 set_max_transition 0.85 [current_design]
+set_max_transition 0.25 -clock_path [all_clocks]
 set clock_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
+  if {[$net getSigType] eq "CLOCK" && [regexp $::env(CLOCK_HOLD) [$net getName]]} {
     $net setDoNotTouch 1
     lappend clock_nets $net
   }
 }
 
 # A net that a round creates has no parasitics until the next round extracts it. The last round therefore
-# only resizes: in SOE6 a sg13g2_buf_1 repeater that it inserted drove 3.48 ns of slew.
+# inserts no buffer smaller than sg13g2_buf_4: in SOE6 a sg13g2_buf_1 repeater that it inserted drove 3.48 ns
+# of slew.
 set resize_only [expr {[info exists ::env(ECO_RESIZE_ONLY)] && $::env(ECO_RESIZE_ONLY)}]
 if {$resize_only} {
-  set_dont_use [get_lib_cells {*/sg13g2_buf_* */sg13g2_inv_*}]
+  set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
 }
 repair_design -slew_margin 20 -cap_margin 20
+
+# Clock leaves
+# repair_design leaves the clock tree alone. A leaf whose register pins see more than 0.25 ns of slew at the
+# slow corner gets a second buffer beside its farther half: in SOE6 one leaf of channel 2 reached 196 ps at
+# the typical corner on the extracted routes, against sign-off's 150 ps.
+set split_leaves 0
+if {!$resize_only} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [regexp $::env(CLOCK_HOLD) [$net getName]]} {
+      continue
+    }
+    set sinks {}
+    set driver ""
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+        lappend sinks $iterm
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+      }
+    }
+    if {$driver eq "" || $worst <= 0.25 || [llength $sinks] < 2} {
+      continue
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    set ranked [lsort -real -decreasing -index 0 [lmap iterm $sinks {
+      lassign [$iterm getAvgXY] found x y
+      list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm
+    }]]
+    set far [lmap entry [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]] {lindex $entry 1}]
+    set x 0.0
+    set y 0.0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] found px py
+      set x [expr {$x + $px / [llength $far] / $clock_dbu}]
+      set y [expr {$y + $py / [llength $far] / $clock_dbu}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] [$net getName]_buffer]
+    set branch [odb::dbNet_create $block [$net getName]_split]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    foreach iterm $far {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation [expr {int($x * $clock_dbu)}] [expr {int($y * $clock_dbu)}]
+    $buffer setPlacementStatus PLACED
+    puts [format "eco: clock leaf %s at %.3f ns, %d of %d registers moved to a new buffer" [$net getName] $worst \
+      [llength $far] [llength $sinks]]
+    incr split_leaves
+  }
+}
+puts "eco: $split_leaves clock leaves split"
 
 # Setup and hold
 # Hold on the shift paths first with the scan controls free, then setup and hold in func, as in the
@@ -94,7 +154,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 repair_timing -setup -setup_margin 0.05 -skip_last_gasp
 if {$resize_only} {
-  unset_dont_use [get_lib_cells {*/sg13g2_buf_* */sg13g2_inv_*}]
+  unset_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
 }
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 
