@@ -90,58 +90,56 @@ if {$resize_only} {
 repair_design -slew_margin 20 -cap_margin 20
 
 # Clock leaves
-# repair_design leaves the clock tree alone. A leaf whose register pins see more than 0.25 ns of slew at the
-# slow corner gets a second buffer beside its farther half: in SOE6 one leaf of channel 2 reached 196 ps at
-# the typical corner on the extracted routes, against sign-off's 150 ps.
+# repair_design leaves the clock tree alone. A leaf whose register pins see more than 0.2 ns of slew at the
+# slow corner, about 135 ps at the typical corner, gets a second buffer beside its farther half: in SOE6 one
+# leaf of channel 2 reached 196 ps at the typical corner on the extracted routes, against sign-off's 150 ps.
 set split_leaves 0
-if {!$resize_only} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [regexp $::env(CLOCK_HOLD) [$net getName]]} {
-      continue
-    }
-    set sinks {}
-    set driver ""
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[[[$iterm getInst] getMaster] isSequential]} {
-        lappend sinks $iterm
-        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
-      }
-    }
-    if {$driver eq "" || $worst <= 0.25 || [llength $sinks] < 2} {
-      continue
-    }
-    lassign [$driver getAvgXY] found x0 y0
-    set ranked [lsort -real -decreasing -index 0 [lmap iterm $sinks {
-      lassign [$iterm getAvgXY] found x y
-      list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm
-    }]]
-    set far [lmap entry [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]] {lindex $entry 1}]
-    set x 0.0
-    set y 0.0
-    foreach iterm $far {
-      lassign [$iterm getAvgXY] found px py
-      set x [expr {$x + $px / [llength $far] / $clock_dbu}]
-      set y [expr {$y + $py / [llength $far] / $clock_dbu}]
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] [$net getName]_buffer]
-    set branch [odb::dbNet_create $block [$net getName]_split]
-    $branch setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $branch
-    foreach iterm $far {
-      $iterm disconnect
-      $iterm connect $branch
-    }
-    $buffer setLocation [expr {int($x * $clock_dbu)}] [expr {int($y * $clock_dbu)}]
-    $buffer setPlacementStatus PLACED
-    puts [format "eco: clock leaf %s at %.3f ns, %d of %d registers moved to a new buffer" [$net getName] $worst \
-      [llength $far] [llength $sinks]]
-    incr split_leaves
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [regexp $::env(CLOCK_HOLD) [$net getName]]} {
+    continue
   }
+  set sinks {}
+  set driver ""
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+      lappend sinks $iterm
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
+    }
+  }
+  if {$driver eq "" || $worst <= 0.2 || [llength $sinks] < 2} {
+    continue
+  }
+  lassign [$driver getAvgXY] found x0 y0
+  set ranked [lsort -real -decreasing -index 0 [lmap iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm
+  }]]
+  set far [lmap entry [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]] {lindex $entry 1}]
+  set x 0.0
+  set y 0.0
+  foreach iterm $far {
+    lassign [$iterm getAvgXY] found px py
+    set x [expr {$x + $px / [llength $far] / $clock_dbu}]
+    set y [expr {$y + $py / [llength $far] / $clock_dbu}]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] [$net getName]_${to}_buffer]
+  set branch [odb::dbNet_create $block [$net getName]_$to]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation [expr {int($x * $clock_dbu)}] [expr {int($y * $clock_dbu)}]
+  $buffer setPlacementStatus PLACED
+  puts [format "eco: clock leaf %s at %.3f ns, %d of %d registers moved to a new buffer" [$net getName] $worst \
+    [llength $far] [llength $sinks]]
+  incr split_leaves
 }
 puts "eco: $split_leaves clock leaves split"
 
