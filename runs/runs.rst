@@ -81,6 +81,23 @@ SOE5  engine       sign-off, whole  529b70d  +0.437         0.00      +0.071   0
 PC1   both         project checks   529b70d  +0.304 (flat)  0.00      +0.049   .        .      .             engine
 RL1   strip        release          d647731  +1.579         0.00      +0.056   0        0      380,374       .
 RL2   engine       release          d647731  +0.437         0.00      +0.071   0        0      257,146       .
+P7    strip        placement, func  eb18bc4  +0.56          0.00      -0.62    .        .      .             strip_ports
+T3    strip        clock tree       eb18bc4  +1.27          0.00      +0.03    .        .      .             strip_ports
+R5    strip        route            eb18bc4  +0.97          0.00      +0.03    0        0      .             route_repair
+F3    strip        finish, extract  eb18bc4  +1.36          0.00      +0.04    0        0      .             corner_views
+SO6   strip        sign-off, whole  eb18bc4  +1.402         0.00      +0.063   0        0      381,557       strip_ports
+RL3   strip        release          94c56f2  +1.402         0.00      +0.063   0        0      381,557       .
+E10   engine       placement, func  eb18bc4  +0.16          0.00      +0.07    .        .      .             engine_grid
+ET8   engine       clock tree       eb18bc4  +0.57          0.00      +0.03    .        .      .             engine_clock
+ER7   engine       route            eb18bc4^ +1.03          0.00      +0.01    0        0      .             route_repair
+EF4   engine       finish, extract  eb18bc4^ -0.31          .         -0.05    0        0      .             route_repair
+ER8   engine       route            eb18bc4  +1.50          0.00      +0.03    0        0      .             route_repair
+EF5   engine       finish, extract  eb18bc4  +1.54          0.00      +0.01    0        0      .             route_repair
+EE7   engine       ECO, round 1     eb18bc4  +1.58          0.00      +0.05    0        0      .             route_repair
+EE8   engine       ECO, round 2     eb18bc4  +1.58          0.00      +0.05    0        0      .             route_repair
+SOE6  engine       sign-off, whole  eb18bc4  +1.736         0.00      +0.067   error    error  288,730       route_repair
+EE9   engine       ECO, round 1     f016e9e  +1.60          0.00      +0.01    0        0      .             route_repair
+EE10  engine       ECO, round 2     f016e9e  +1.65          0.00      +0.05    0        0      .             route_repair
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
 
 Sign-off runs (SO, SOE) take WNS and hold from sign-off's extracted timing over both modes and three
