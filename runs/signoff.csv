@@ -1,19 +1,19 @@
 name,figure,value
 hazard_engine,bench_frame_cycles,81032
 hazard_engine,bench_latency_cycles,1912
-hazard_engine,cell_area_um2,257146
+hazard_engine,cell_area_um2,288889
 hazard_engine,core_area_um2,9.37161e+06
 hazard_engine,die_area_um2,9.5066e+06
-hazard_engine,excepted_endpoints,364
+hazard_engine,excepted_endpoints,380
 hazard_engine,exceptions,6
-hazard_engine,hold_slack_ns,0.070932
+hazard_engine,hold_slack_ns,0.066589
 hazard_engine,max_delays_ns,29.082
 hazard_engine,period_ns,8.47
-hazard_engine,power_mw,231.343
-hazard_engine,setup_slack_ns,0.43679
+hazard_engine,power_mw,231.68
+hazard_engine,setup_slack_ns,1.83317
 hazard_engine,synth_cells,8015
-hazard_engine,timed_endpoints,13123
-hazard_engine,wire_length_um,2.09021e+06
+hazard_engine,timed_endpoints,13131
+hazard_engine,wire_length_um,2.08807e+06
 hazard_strip,bench_frame_cycles,81032
 hazard_strip,bench_latency_cycles,1912
 hazard_strip,cell_area_um2,381557
