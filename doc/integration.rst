@@ -5,8 +5,11 @@ The engine is delivered as one hard block, ``hazard_engine``, that holds four co
 ``hazard_strip``. Chip integration sees only the top's ports, which the interface document lists with their
 behaviour. This page gives what the integrator needs beyond the ports.
 
-Both levels signed off at commit 529b70d (runs SO5 and SOE5). Every figure below names the run that gave it.
-Figures read from the layout come from the engine's final database of SOE5 (``8_eco.odb``) and its abstract.
+Both levels signed off in runs SO6 (strip, commit eb18bc4) and SOE7 (engine, commit f016e9e). Every figure
+below names the run that gave it. The outline, pins and straps were read from the engine's final database of
+SOE5 (``8_eco.odb``) and its abstract. The floorplan, pin and grid scripts that place them have not changed
+since, apart from the rows kept free along the strips (runs/engine_grid.rst), and they were not read again
+from the SOE7 database.
 
 Outline and pins
 ----------------
@@ -74,10 +77,10 @@ Power is taken on the bench's sustained workload (1.379 ms of streaming frames) 
 ============================================ =============== =====
 Figure                                       Value           Run
 ============================================ =============== =====
-hazard_engine, with its four strips          231.3 mW        SOE5
-of which the four strips                     209.3 mW        SOE5
-one hazard_strip on its own                  52.3 mW         SO5
-energy of the workload, whole block          319.0 uJ        SOE5
+hazard_engine, with its four strips          231.7 mW        SOE7
+of which the four strips                     209.4 mW        SOE7
+one hazard_strip on its own                  52.3 mW         SO6
+energy of the workload, whole block          319.5 uJ        SOE7
 ============================================ =============== =====
 
 The static IR-drop limit is 3% of the supply per rail for the whole block. Each level is analysed from its
@@ -86,12 +89,12 @@ own supply pins, so the drops of the two levels add, and the limit is shared out
 ===================================== ========== ========================= =====
 Level                                 Share      Measured                  Run
 ===================================== ========== ========================= =====
-hazard_strip                          2.0%       0.047% (0.57 mV)          SO5
-hazard_engine, its own grid           1.0%       0.983% on VDD (11.8 mV)   SOE5
-block, both levels                    3.0%       1.03%                     SO5, SOE5
+hazard_strip                          2.0%       0.05% on VDD (0.57 mV)    SO6
+hazard_engine, its own grid           1.0%       0.06% on VDD (0.71 mV)    SOE7
+block, both levels                    3.0%       0.11%                     SO6, SOE7
 ===================================== ========== ========================= =====
 
-The block therefore uses 1.03% of the 3% at its straps. Any drop in the chip's grid up to the straps comes on
+The block therefore uses 0.11% of the 3% at its straps. Any drop in the chip's grid up to the straps comes on
 top of that. Note that sign-off feeds the engine over the whole length of its TopMetal2 straps. A chip grid
 that joins them only at their ends adds the straps' own drop along 2.8 mm, which the chip's analysis must
 include.
@@ -107,15 +110,14 @@ beside the mean arrival that sign-off measures at the engine's own registers.
 ======== ====================== ====================== ========================== =====
 Corner   View, min              View, max              Mean arrival, registers    Run
 ======== ====================== ====================== ========================== =====
-slow     2.114 ns               3.938 ns               3.917 ns                   SOE5
-typ      1.364 ns               1.446 ns               2.420 ns                   SOE5
-fast     0.942 ns               1.003 ns               1.606 ns                   SOE5
+slow     2.057 ns               4.205 ns               3.954 ns                   SOE7
+typ      1.267 ns               2.615 ns               2.442 ns                   SOE7
+fast     0.827 ns               1.739 ns               1.614 ns                   SOE7
 ======== ====================== ====================== ========================== =====
 
-Note that at the typical and fast corners the views' maximum is the arrival at the clock pin of
-``u_strip0`` (1.447 and 1.000 ns on the SOE5 database), without the strip's own insertion delay, and lies
-below the mean arrival at the registers. Until the views are written again, a chip tree should be balanced
-against the mean arrival column.
+The views of SOE5 gave only the arrival at ``u_strip0`` as the maximum at the typical and fast corners. The
+views written on the SOE7 database, with the strips' views on each corner's parasitics, carry the registers
+at every corner.
 
 Port timing
 -----------
@@ -126,33 +128,33 @@ The budgets below are those of the engine's constraints, and the constraints doc
 ============================================= ===== ============== ============== ============ =====
 Ports                                         Dir   func, max      shift, max     Min          Run
 ============================================= ===== ============== ============== ============ =====
-``elev_*``                                    in    3.4 ns         16.0 ns        0.0 ns       SOE5
-``score_*`` (40 fF load)                      out   4.2 ns         16.0 ns        0.0 ns       SOE5
-scan_enable, test_mode, scan_in, bist_start   in    3.388 ns       16.0 ns        0.0 ns       SOE5
-scan_out, bist_done, bist_fail (20 fF load)   out   3.388 ns       16.0 ns        0.0 ns       SOE5
+``elev_*``                                    in    3.4 ns         16.0 ns        0.0 ns       SOE7
+``score_*`` (40 fF load)                      out   4.2 ns         16.0 ns        0.0 ns       SOE7
+scan_enable, test_mode, scan_in, bist_start   in    3.388 ns       16.0 ns        0.0 ns       SOE7
+scan_out, bist_done, bist_fail (20 fF load)   out   3.388 ns       16.0 ns        0.0 ns       SOE7
 ============================================= ===== ============== ============== ============ =====
 
 Inputs are driven by an sg13g2_buf_4. ``rst_n`` has no budget: it is asserted asynchronously, and its path to
 the synchronizer is bound to 5.082 ns in func (24.0 ns in shift) with no hold check. Every budget is met at
-every corner in both modes (SOE5).
+every corner in both modes (SOE7).
 
 The hand-off SDC files write each budget as a plain ``set_input_delay`` or ``set_output_delay`` from the
 clock edge at ``clk``. Sign-off reads a budget against the register nearest the mean arrival, with that
 register's late arrival for ``-max`` and its early arrival for ``-min``. The hand-off figure is the budget
 plus that arrival for an input, and the budget minus it for an output, so the files time the ports exactly
-as sign-off does. For example, ``elev_tdata`` at the slow corner has ``-max`` 3.4 + 4.0244 = 7.4244 ns. The
+as sign-off does. For example, ``elev_tdata`` at the slow corner has ``-max`` 3.4 + 4.1841 = 7.5841 ns. The
 arrivals are:
 
 ======== ============= ============= ============== ================================
 Corner   Mean          Late          Early          Run
 ======== ============= ============= ============== ================================
-slow     3.8095 ns     4.0244 ns     3.5944 ns      SOE5 database, hand-off SPEF
-typ      2.4195 ns     2.5589 ns     2.2802 ns      SOE5 database, hand-off SPEF
-fast     1.6488 ns     1.7451 ns     1.5525 ns      SOE5 database, hand-off SPEF
+slow     3.9529 ns     4.1841 ns     3.7399 ns      SOE7 database, hand-off SPEF
+typ      2.4412 ns     2.5812 ns     2.3020 ns      SOE7 database, hand-off SPEF
+fast     1.6134 ns     1.7081 ns     1.5184 ns      SOE7 database, hand-off SPEF
 ======== ============= ============= ============== ================================
 
-These come from the hand-off SPEF files and differ slightly from sign-off's own extraction (3.917 ns mean at
-the slow corner in SOE5). The two modes share the same tree, so func and shift files of one corner count from
+These come from the hand-off SPEF files, which carry sign-off's corner capacitance, and lie within 1 ps of
+sign-off's own mean (3.954 ns at the slow corner in SOE7). The two modes share the same tree, so func and shift files of one corner count from
 the same arrival.
 
 Reset
@@ -175,17 +177,17 @@ own flip-flops. Every register of both levels is on a chain.
 ================================================ ================================ =====
 Item                                             Value                            Run
 ================================================ ================================ =====
-chains                                           8                                PC1
-flip-flops per chain                             1,961 or 1,962                   PC1
-shift clock                                      25 MHz (40 ns, ``shift`` mode)   SOE5
-setup slack in shift, slow corner                +18.48 ns                        SOE5
-hold slack in shift, fast corner                 +0.071 ns                        SOE5
+chains                                           8                                PC2
+flip-flops per chain                             1,961 or 1,962                   PC2
+shift clock                                      25 MHz (40 ns, ``shift`` mode)   SOE7
+setup slack in shift, slow corner                +18.95 ns                        SOE7
+hold slack in shift, fast corner                 +0.067 ns                        SOE7
 ================================================ ================================ =====
 
 Shift runs with ``scan_enable`` and ``test_mode`` high and ``rst_n`` high. In test mode every memory is held
 quiet, so shifting never writes one. At-speed capture uses the functional clock with ``test_mode`` high,
 ``scan_enable`` low and ``rst_n`` high, so its paths are those of ``func``. A chain is loaded by 1,962 shift
-cycles, and the scan shift simulation of the final netlists (PC1) shifts 0011 and random bits through every
+cycles, and the scan shift simulation of the final netlists (PC2) shifts 0011 and random bits through every
 chain.
 
 Memory test

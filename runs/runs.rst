@@ -98,6 +98,11 @@ EE8   engine       ECO, round 2     eb18bc4  +1.58          0.00      +0.05    0
 SOE6  engine       sign-off, whole  eb18bc4  +1.736         0.00      +0.067   error    error  288,730       route_repair
 EE9   engine       ECO, round 1     f016e9e  +1.60          0.00      +0.01    0        0      .             route_repair
 EE10  engine       ECO, round 2     f016e9e  +1.65          0.00      +0.05    0        0      .             route_repair
+SOE7  engine       sign-off, whole  f016e9e  +1.833         0.00      +0.067   0        0      288,889       engine_clock
+PC2   both         project checks   f016e9e  +1.386 (flat)  0.00      +0.037   .        .      .             engine_clock
+CR1   engine       clock report     529b70d  .              .         .        .        .      .             engine_clock
+CR2   engine       clock report     f016e9e  .              .         .        .        .      .             engine_clock
+CI2   both         CI, fresh clone  c187648  .              .         .        .        .      .             .
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
 
 Sign-off runs (SO, SOE) take WNS and hold from sign-off's extracted timing over both modes and three
@@ -112,6 +117,20 @@ simulation, the hold-cell share (strip 0.07%, engine 1.19%), macro-pin hold (+0.
 and the cell list of both final databases, all passing. RL1 and RL2 ran ``signoff run --release`` on the
 built databases at d647731 (records, README and pictures only, after 529b70d): SIGNOFF PASS with 29 checks at
 the strip and 31 at the engine, the record check comparing each run with runs/signoff.csv.
+
+SO6 and SOE7 are the sign-off runs of this closure. SO6 judged the strip built from eb18bc4; the strip's
+databases did not change after that commit (the same 6_final.odb hash was rebuilt twice), and RL3 ran
+``signoff run --release`` on them at 94c56f2 with SIGNOFF PASS, 30 checks. SOE6 failed on five checks: two
+were the ECO's (a 3.48 ns slew behind a last-round ``sg13g2_buf_1``, a 310.8 fF load) and one the clock slew
+of one leaf (196 ps at typical); DRC was killed for memory (exit -9) while four other runs shared the
+machine, and LVS and levels found no strip run because SO6 was still running when SOE6 started. SOE7, alone
+on the machine, gave SIGNOFF PASS with 30 checks in 20 minutes. PC2 is the rest of ``make signoff`` on the
+same build: the cell list of both final databases, the scan shift through all eight chains, the four-state
+reset simulation, flat timing (func setup +1.386 ns at slow, hold +0.037 ns at fast), the hold-cell share
+(strip 0.07%, engine 1.18%), macro-pin hold (+0.275 ns slow, +0.151 ns fast), the flat-timing check's bad
+input, the hand-off folders and their check, and the clock-region report CR2, all passing. CI2 ran
+``.ci/run`` with an empty HOME in a fresh clone in 8 minutes 46 seconds; coverage was added to CI after it.
+A full ``make signoff`` from a clean checkout of the final commit was not run in this closure.
 
 Route and finish runs count the router's violations. F1 and EF1
 timed without wires: their extraction was never read back into the timer (see runs/strip_to_gds.rst), so

@@ -5,81 +5,79 @@ frame with a sorted list of the best sites. Four hardened `hazard_strip` instanc
 the 64-bit input stream, fit a plane over every 13 x 13 footprint, grade slope, deviation and roughness into a
 4-bit score and keep a spaced list of local minima. The top, `hazard_engine`, decodes the configuration packet,
 merges the four lists and frames the 32-bit score stream. It is built for IHP SG13G2 with the program's
-restricted cell list at 118 MHz (8.47 ns).
-
-![hazard_strip placed](doc/images/hazard_strip_place.png)
-
-*hazard_strip after placement (run P6): macros grey with their halos, flip-flops green, buffers red, other cells
-blue; pins dark red.*
-
-## Targets and results
-
-Both levels give **SIGNOFF PASS**: `hazard_strip` in run SO5 and `hazard_engine`, the top with its four
-strips, in run SOE5, both from commit 529b70d through `make signoff`, which also ran the project's own checks
-(PC1) and wrote the hand-off folders. The release bars (`signoff run --release`) pass at both levels too
-(RL1, RL2). Figures name the run in [runs/runs.rst](runs/runs.rst) that gave them;
-the records are [runs/strip_to_gds.rst](runs/strip_to_gds.rst), [runs/engine.rst](runs/engine.rst) and
-[runs/mutants.rst](runs/mutants.rst).
-
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | setup strip +1.579 ns, engine +0.437 ns (sign-off, extracted); flat across the hierarchy +0.304 ns | SO5, SOE5, PC1 |
-| setup, typical and fast corners | met | strip +3.259 and +4.125 ns, engine +2.591 and +3.424 ns | SO5, SOE5 |
-| hold, slow, typical and fast corners, 50 ps uncertainty | met | strip +0.226, +0.122, +0.056 ns; engine +0.238, +0.132, +0.071 ns; flat +0.049 ns at fast | SO5, SOE5, PC1 |
-| scan shift | 25 MHz, own mode | `shift` at 40 ns: setup strip +19.68 ns, engine +18.48 ns, hold as in func; eight chains of 1,961 or 1,962 flops shift 0011 and random bits through all four strips on the final netlists | SO5, SOE5, PC1 |
-| input delay, west stream | 3.4 ns | met in sign-off at every corner | SOE5 |
-| output delay, east stream | 4.2 ns | met in sign-off at every corner | SOE5 |
-| latency, sample to score | at most 2,380 cycles, constant | 1,912 cycles, the same for every cell | SO5, SOE5 |
-| frame period at the minimum gap | about 0.7 ms (82,600 cycles at most) | 81,032 cycles, 0.686 ms | SO5, SOE5 |
-| approved cells only | every netlist | synthesized, placed and final databases of both levels pass, clock tree, fill and ECO cells included | S5, PC1 |
-| hold-fixing cells | under 10% of cell area per level | strip 0.07% (38 cells), engine 1.19% (423 cells) | PC1 |
-| macro-pin hold (DR-7) | met at both corners | +0.314 ns slow, +0.161 ns fast | PC1 |
-| no unknown control output after reset | four-state simulation | 617 cycles, none | PC1 |
-| strip outline | 3:1 at 52% | core 2,231.5 x 744.7 um; 52.0% at the floorplan, 55.5% routed | SO5 |
-| strip layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5; rails Metal1, straps Metal5 over the macros and TopMetal1 | SO5 |
-| engine floorplan | strips north to south, channels at most 120 um | 60 um channels, die 2,802.7 x 3,391.9 um | SOE5 |
-| static IR drop | 3% per rail (strip 2.0%, engine 1.0%) | strip 0.047%, engine 0.983% | SO5, SOE5 |
-| DRC, LVS | clean | 0 and clean at both levels (the engine holds the strips as passed blocks in LVS) | SO5, SOE5 |
-| cells | strip 16,000, engine 9,000 | strip 15,932 logic cells (LIST_DEPTH 9), 22,516 placed; engine 7,419 logic cells, 14,037 placed; 71,147 at all levels | SO5, SOE5 |
-| standard-cell area | . | strip 380,374 um2, engine 257,146 um2 of its own | SO5, SOE5 |
-| power on the workload | . | strip 52.3 mW, engine 231.3 mW with its four strips | SO5, SOE5 |
-| coverage | 90% lines and branches | strip 99.4% and 98.9%, engine 99.6% and 98.7% | SO5, SOE5 |
-| mutants | 85% all, 70% control logic | strip 29 of 30 and 17 of 20, engine 26 of 30 and 18 of 20 | SO5, SOE5 |
+restricted cell list at 118 MHz (8.47 ns), and is handed to chip integration as one hard block
+(doc/integration.rst).
 
 ![hazard_engine routed](doc/images/hazard_engine_routed.png)
 
-*hazard_engine as streamed (run SOE5): the four strips north to south with their macros (yellow), the
-engine's logic in the west margin and the channels.*
+*hazard_engine as streamed (run SOE7): the four strips north to south with their macros, the engine's logic
+in the west and east margins and the channels.*
 
-![hazard_strip congestion](doc/images/hazard_strip_congestion.png)
+## Targets and results
 
-*hazard_strip global-route demand over capacity per 21.6 um tile (run R4).*
+Both levels give **SIGNOFF PASS**: `hazard_strip` in run SO6 (28 checks passed, built from commit eb18bc4,
+whose strip databases later commits rebuilt unchanged) and `hazard_engine`, the top with its four strips, in
+run SOE7 (30 checks, commit f016e9e). The project's own checks passed on the same build (PC2), and the
+strip's release bars (`signoff run --release`) passed too (RL3). Release 1.0 has not been made: a full
+`make signoff` from a clean checkout and the engine's release run are still to be run (see Open items).
 
-The worst setup and hold paths of each mode, from the sign-off runs, are in [runs/paths](runs/paths).
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | setup strip +1.402 ns, engine +1.833 ns (sign-off, extracted); flat across the hierarchy +1.386 ns | SO6, SOE7, PC2 |
+| setup, typical and fast corners | met | strip +3.188 and +4.121 ns, engine +3.177 and +3.704 ns | SO6, SOE7 |
+| hold, slow, typical and fast corners, 50 ps uncertainty | met | strip +0.250, +0.135, +0.063 ns; engine +0.228, +0.126, +0.067 ns; flat +0.037 ns at fast | SO6, SOE7, PC2 |
+| scan shift | 25 MHz, own mode | `shift` at 40 ns: setup strip +19.57 ns, engine +18.95 ns, hold as in func; eight chains shift 0011 and random bits through all four strips on the final netlists | SO6, SOE7, PC2 |
+| input delay, west stream | 3.4 ns | met in sign-off at every corner | SOE7 |
+| output delay, east stream | 4.2 ns | met in sign-off at every corner | SOE7 |
+| latency, sample to score | at most 2,380 cycles, constant | 1,912 cycles for every cell (`bench_latency_cycles`, judged as a goal) | SO6, SOE7 |
+| frame period at the minimum gap | about 0.7 ms (82,600 cycles at most) | 81,032 cycles, 0.686 ms | SO6, SOE7 |
+| approved cells only | every netlist | synthesized, placed and final databases of both levels pass, clock tree, fill and ECO cells included | PC2 |
+| hold-fixing cells | under 10% of cell area per level | strip 0.07% (38 cells), engine 1.18% (468 cells) | PC2 |
+| macro-pin hold (DR-7) | met at both corners | +0.275 ns slow, +0.151 ns fast | PC2 |
+| no unknown control output after reset | four-state simulation | none | PC2 |
+| strip outline | 3:1 at 52%; die at most 1,730,000 um2 (goal) | die 2,251.7 x 767.3 um, 1,727,804 um2; 52.0% at the floorplan, 55.6% routed | SO6 |
+| strip layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | signals Metal2 to Metal5; rails Metal1, straps Metal5 over the macros and TopMetal1 | SO6 |
+| engine floorplan | strips north to south, channels at most 120 um | 60 um channels, die 2,802.7 x 3,391.9 um | SOE7 |
+| static IR drop | 3% per rail (strip 2.0%, engine 1.0%) | strip VDD 0.05%, VSS 0.04%; engine VDD 0.06%, VSS 0.05% | SO6, SOE7 |
+| DRC, LVS | clean | 0 and clean at both levels (the engine holds the strips as passed blocks in LVS) | SO6, SOE7 |
+| cells | strip 16,000, engine 9,000 | strip 15,932 logic cells (LIST_DEPTH 9), 22,582 placed; engine 7,419 logic cells, 15,357 placed; 71,147 at all levels | SO6, SOE7 |
+| standard-cell area | . | strip 381,557 um2, engine 288,889 um2 of its own | SO6, SOE7 |
+| power on the workload | . | strip 52.3 mW, engine 231.7 mW with its four strips | SO6, SOE7 |
+| coverage | 90% lines and branches | strip 99.7% and 99.3%, engine 99.8% and 99.0% | SO6, SOE7 |
+| mutants | 85% all, 70% control logic | strip 29 of 30 and 18 of 20, engine 27 of 30 and 19 of 20 (with the stuck-bit runs; 26 and 18 by the design's bench alone) | SO6, SOE7 |
+
+Figures name the run in [runs/runs.rst](runs/runs.rst) that gave them. The records of this closure are
+[runs/strip_ports.rst](runs/strip_ports.rst), [runs/engine_clock.rst](runs/engine_clock.rst),
+[runs/engine_grid.rst](runs/engine_grid.rst), [runs/route_repair.rst](runs/route_repair.rst),
+[runs/corner_views.rst](runs/corner_views.rst), [runs/flat_timing.rst](runs/flat_timing.rst) and
+[runs/mutants.rst](runs/mutants.rst); earlier ones are runs/strip_to_gds.rst and runs/engine.rst. The worst
+setup and hold paths of each mode are in [runs/paths](runs/paths), the engine's clock regions in
+runs/clock_regions_*.txt, and the other pictures in doc/images.
 
 ## Open items
 
-- The engine's VDD drop is 0.983% against its limit of 1.0% (SOE5), at a clock buffer in channel 2. It passes,
-  but a change that adds cells in the channels needs the grid looked at first.
-- Four strip mutants and the engine's six survivors cannot be told apart at the ports (runs/mutants.rst). The
-  bench cannot give a memory a fault, so `bist_fail` has never been seen high in a bench run, and a memory
-  test that ignores its mismatches survives.
-- Flat timing is 0.13 ns worse in setup than sign-off's run on the strip views, on the same engine path
-  (`u_config_decoder/next_weight_roughness[1]`, +0.304 against +0.437 ns), and 7 ps worse in hold inside the
-  strips (+0.049 against +0.056 ns). Both pass. Every stage of that path, clock and data, is about 1% slower
-  in the flat run on the same SPEF; the cause was not traced further.
-- The engine's clock regions are balanced by pads twice: on placement wires at the tree, and again on the
-  extracted routes by the ECO, because placement and global-route wires misjudge the long trunk wires by 0.4 to
-  0.5 ns. A tree balanced on better wire estimates would need no second padding.
-- Global-route wires understated the settings nets from the lane stages to the four strips, so their load and
-  slew are repaired only in the ECO; the route stage's repair margins were not raised.
-- The strip's placement and route stages still run `buffer_ports` and `repair_design` under the functional
-  case analysis, so its `scan_enable` and `test_mode` ports have no port buffer of their own: `test_mode`
-  reaches a NAND gate directly, `scan_enable` three fanout buffers and four diodes. Sign-off's port-buffer
-  item passes on the strip all the same. Its stages were left as signed off; only the engine's were changed.
-- At the fast corner the strip's macro clock advance is 0.30 to 0.52 ns against the planned 0.45 ns; hold
-  repair covers the rest and the macro-pin hold check passes.
-- The hand-off SDC files source `/opt/signoff/sdc.tcl` for their port budgets; a receiver needs that file.
+- The engine's clock regions are balanced once, at the tree stage, and the ECO adds no pad. The wire estimate
+  now follows the extracted trunk, but it still misses each feed's coupling: at slow the region means span
+  0.30 ns (3.971 to 4.267 ns) against 0.10 ns when SOE5 padded twice, and channel 2's own skew is 0.26 ns
+  (runs/engine_clock.rst). Routing the trunk before balancing was not tried.
+- `repair_design` does not buffer clock leaves, so the ECO splits a leaf whose pins exceed 0.2 ns of slew at
+  slow. In SOE7 it added two `sg13g2_buf_8` to one leaf of channel 2.
+- The route stage holds every net to 0.85 ns of slew. On the engine that inserted 1,663 repeaters in 522
+  nets and raised its own cell area from 257,146 to 288,889 um2, while the worst setup slack rose from
+  +0.437 to +1.833 ns.
+- Flat timing reads the kit's Liberty (revision 0.1.4, with pin-capacitance ranges), sign-off the flow
+  platform's copy (0.1.3). On SOE5's worst path that made sign-off 0.13 ns more optimistic
+  (runs/flat_timing.rst). Flat timing passes (+1.386 ns setup, +0.037 ns hold in PC2).
+- Mutant survivors that no sequence at the ports tells apart are argued in runs/mutants.rst: strip 5, 93
+  and 99, engine 1, 16, 17 and 111. The stuck-bit memory runs are an extra bench, which sign-off does not
+  count at a release; the design's bench alone gives the engine 86.7% and 90%, the strip 96.7% and 85%.
+- Hand-off: the abstract blocks TopMetal2 over the whole outline, so the chip's grid joins the supply straps
+  at their ends only; the cell-list check does not accept `hazard_engine` as a macro in a chip netlist; the
+  hand-off check catches an SDC that sources an outside file, not one that calls outside procedures.
+- The outline, pins and straps in doc/integration.rst were read from the SOE5 database and not read again.
+- Release 1.0 is open: `make signoff` from a clean checkout of the final commit and `signoff run --release`
+  on the engine were not run in this closure (the engine's sign-off takes 20 minutes alone and the whole
+  rebuild about 1.5 hours on this machine).
 
 ## Tools
 
@@ -96,7 +94,7 @@ The test command, which `.ci/run` calls:
     make ci
 
 It derives the library, checks that the cell-list, log and floorplan checks fail on their bad inputs, runs the
-model's self-tests, runs `signoff` on the design, the bench and the mutants, synthesizes both levels, places the
+model's self-tests, runs `signoff` on the design, the bench, coverage and the mutants, synthesizes both levels, places the
 strip, holds it to the floorplan and scan targets, and runs `signoff --early` on both levels.
 
 Other targets: `make synth-strip`, `make place-strip`, `make views-strip`, `make gds-strip`, `make gds-engine`
@@ -104,8 +102,10 @@ Other targets: `make synth-strip`, `make place-strip`, `make views-strip`, `make
 project's checks and the hand-off folders under `build/handoff/`), `make handoff`, `make images`.
 After the two sign-off runs, `make signoff` runs the project's own checks: the scan shift simulation, the
 four-state reset simulation, flat timing, the hold-cell share, macro-pin hold, the cell list of the final
-databases and the flat-timing check's own bad input. On the 15-core machine of runs SO5 and SOE5, the strip
-took 7 minutes to GDS, the engine 18, and `make signoff` 41 with both levels already built.
+databases and the flat-timing check's own bad input, then writes the hand-off folders and the clock-region
+report (`make clock-report`, runs/clock_regions_*.txt). On the 15-core machine of this release's runs the
+strip took 8 minutes to GDS and the engine 22, the strip's sign-off 10 minutes and the engine's about 20 minutes
+when run alone. CI (`.ci/run` in a fresh clone) took 9 minutes.
 Build results go to `build/`, which may be a link to a cache folder; every stage runs again only when the
 content of its inputs changes.
 
