@@ -15,7 +15,7 @@ in the west and east margins and the channels.*
 
 ## Targets and results
 
-Both levels give **SIGNOFF PASS**: `hazard_strip` in run SO6 (28 checks passed, built from commit eb18bc4,
+Both levels give **SIGNOFF PASS**: `hazard_strip` in run SO6 (29 checks passed, built from commit eb18bc4,
 whose strip databases later commits rebuilt unchanged) and `hazard_engine`, the top with its four strips, in
 run SOE7 (30 checks, commit f016e9e). The project's own checks passed on the same build (PC2), and the
 strip's release bars (`signoff run --release`) passed too (RL3). Release 1.0 has not been made: a full
