@@ -103,6 +103,7 @@ PC2   both         project checks   f016e9e  +1.386 (flat)  0.00      +0.037   .
 CR1   engine       clock report     529b70d  .              .         .        .        .      .             engine_clock
 CR2   engine       clock report     f016e9e  .              .         .        .        .      .             engine_clock
 CI2   both         CI, fresh clone  c187648  .              .         .        .        .      .             .
+RL4   engine       release          5b4ad42  +1.833         0.00      +0.067   0        0      288,889       .
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
 
 Sign-off runs (SO, SOE) take WNS and hold from sign-off's extracted timing over both modes and three
@@ -130,6 +131,8 @@ reset simulation, flat timing (func setup +1.386 ns at slow, hold +0.037 ns at f
 (strip 0.07%, engine 1.18%), macro-pin hold (+0.275 ns slow, +0.151 ns fast), the flat-timing check's bad
 input, the hand-off folders and their check, and the clock-region report CR2, all passing. CI2 ran
 ``.ci/run`` with an empty HOME in a fresh clone in 8 minutes 46 seconds; coverage was added to CI after it.
+RL4 ran ``signoff run --release`` on the engine's SOE7 databases at 5b4ad42: SIGNOFF PASS with 31 checks, the
+record check comparing it with runs/signoff.csv.
 A full ``make signoff`` from a clean checkout of the final commit was not run in this closure.
 
 Route and finish runs count the router's violations. F1 and EF1

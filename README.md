@@ -18,8 +18,8 @@ in the west and east margins and the channels.*
 Both levels give **SIGNOFF PASS**: `hazard_strip` in run SO6 (29 checks passed, built from commit eb18bc4,
 whose strip databases later commits rebuilt unchanged) and `hazard_engine`, the top with its four strips, in
 run SOE7 (30 checks, commit f016e9e). The project's own checks passed on the same build (PC2), and the
-strip's release bars (`signoff run --release`) passed too (RL3). Release 1.0 has not been made: a full
-`make signoff` from a clean checkout and the engine's release run are still to be run (see Open items).
+release bars (`signoff run --release`) passed at both levels on those databases (RL3 on 94c56f2, RL4 on
+5b4ad42). Release 1.0 is not yet named: a full `make signoff` from a clean checkout has still to be run on it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -75,9 +75,8 @@ runs/clock_regions_*.txt, and the other pictures in doc/images.
   at their ends only; the cell-list check does not accept `hazard_engine` as a macro in a chip netlist; the
   hand-off check catches an SDC that sources an outside file, not one that calls outside procedures.
 - The outline, pins and straps in doc/integration.rst were read from the SOE5 database and not read again.
-- Release 1.0 is open: `make signoff` from a clean checkout of the final commit and `signoff run --release`
-  on the engine were not run in this closure (the engine's sign-off takes 20 minutes alone and the whole
-  rebuild about 1.5 hours on this machine).
+- Release 1.0 is open until `make signoff` from a clean checkout of the release commit has passed at both
+  levels (the whole rebuild and sign-off takes about 1.5 hours on this machine).
 
 ## Tools
 
