@@ -53,11 +53,14 @@ check-cells-fails:
 # Synthesis
 # Yosys runs again only when the hash of its inputs changes. The hash covers the RTL, the settings,
 # the constraints, the approved and macro libraries, the flow's synthesis scripts and the Yosys version.
+# The library files are globbed by the shell when a step runs: on a fresh checkout make starts before the
+# library exists, and a glob of make's own left them out of the first run's hashes, so the second make
+# of `make signoff` rebuilt both levels after their sign-off.
 # $(1) level, $(2) extra inputs
 define synthesize
 	mkdir -p build/$(1)
 	@inputs="$(call design_files,$(1)) designs/$(1).json flow/$(1)/config.mk flow/constraints/$(1).sdc \
-	  $(wildcard $(LIBRARY)/*.lib) $(LIBRARY)/dont_use.txt $(SRAM_VIEWS) $(2) \
+	  $(LIBRARY)/*.lib $(LIBRARY)/dont_use.txt $(SRAM_VIEWS) $(2) \
 	  $(wildcard $(FLOW_HOME)/scripts/synth*.tcl) $(FLOW_HOME)/platforms/ihp-sg13g2/config.mk"; \
 	hash=$$( (sha256sum $$inputs && yosys -V) | sha256sum | cut -d' ' -f1 ); \
 	if [ -f build/$(1)/synth.sha256 ] && [ "$$(cat build/$(1)/synth.sha256)" = "$$hash" ] \
@@ -86,7 +89,7 @@ THREADS := 4
 STAGES := flow/stages
 STRIP_PNR := build/hazard_strip/pnr
 ENGINE_PNR := build/hazard_engine/pnr
-STAGE_COMMON := $(STAGES)/paths.tcl $(STAGES)/extract.tcl $(STAGES)/load.tcl $(STAGES)/physical.tcl $(wildcard $(LIBRARY)/*.lib)
+STAGE_COMMON := $(STAGES)/paths.tcl $(STAGES)/extract.tcl $(STAGES)/load.tcl $(STAGES)/physical.tcl $(LIBRARY)/*.lib
 
 # $(1) output folder, $(2) stage name, $(3) script, $(4) inputs, $(5) extra environment
 define stage
