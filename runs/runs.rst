@@ -104,6 +104,8 @@ CR1   engine       clock report     529b70d  .              .         .        .
 CR2   engine       clock report     f016e9e  .              .         .        .        .      .             engine_clock
 CI2   both         CI, fresh clone  c187648  .              .         .        .        .      .             .
 RL4   engine       release          5b4ad42  +1.833         0.00      +0.067   0        0      288,889       .
+RC1   both         make signoff     5b4ad42  +1.833         0.00      +0.067   0        0      .             .
+RC2   strip        release, clean   5b4ad42  +1.402         0.00      +0.063   0        0      381,557       .
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
 
 Sign-off runs (SO, SOE) take WNS and hold from sign-off's extracted timing over both modes and three
@@ -132,7 +134,12 @@ reset simulation, flat timing (func setup +1.386 ns at slow, hold +0.037 ns at f
 input, the hand-off folders and their check, and the clock-region report CR2, all passing. CI2 ran
 ``.ci/run`` with an empty HOME in a fresh clone in 8 minutes 46 seconds; coverage was added to CI after it.
 RL4 ran ``signoff run --release`` on the engine's SOE7 databases at 5b4ad42: SIGNOFF PASS with 31 checks, the
-record check comparing it with runs/signoff.csv.
+record check comparing it with runs/signoff.csv. RC1 is ``make signoff`` in a fresh clone of 5b4ad42 with an
+empty build folder: it rebuilt both levels and gave SIGNOFF PASS on the strip (28 checks) and the engine (29),
+the lock check having nothing to compare outside the project's folder, and each figure written to
+runs/signoff.csv equalled the committed one. Its project-check step then began to rebuild both levels, since
+make had globbed the library files before the library existed; that run was not waited for, and the glob now
+runs in the shell (6933f87). RC2 ran ``signoff run --release`` on RC1's strip: SIGNOFF PASS, 29 checks.
 A full ``make signoff`` from a clean checkout of the final commit was not run in this closure.
 
 Route and finish runs count the router's violations. F1 and EF1
