@@ -106,6 +106,7 @@ CI2   both         CI, fresh clone  c187648  .              .         .        .
 RL4   engine       release          5b4ad42  +1.833         0.00      +0.067   0        0      288,889       .
 RC1   both         make signoff     5b4ad42  +1.833         0.00      +0.067   0        0      .             .
 RC2   strip        release, clean   5b4ad42  +1.402         0.00      +0.063   0        0      381,557       .
+RC3   engine       release, clean   5b4ad42  +1.833         0.00      +0.067   0        0      288,889       .
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
 
 Sign-off runs (SO, SOE) take WNS and hold from sign-off's extracted timing over both modes and three
@@ -139,7 +140,8 @@ empty build folder: it rebuilt both levels and gave SIGNOFF PASS on the strip (2
 the lock check having nothing to compare outside the project's folder, and each figure written to
 runs/signoff.csv equalled the committed one. Its project-check step then began to rebuild both levels, since
 make had globbed the library files before the library existed; that run was not waited for, and the glob now
-runs in the shell (6933f87). RC2 ran ``signoff run --release`` on RC1's strip: SIGNOFF PASS, 29 checks.
+runs in the shell (6933f87). RC2 and RC3 ran ``signoff run --release`` on RC1's build: SIGNOFF PASS with 29 checks at the strip and 30
+at the engine. RC3 ran while RC1's unwanted rebuild was under way, and that rebuild was then stopped.
 A full ``make signoff`` from a clean checkout of the final commit was not run in this closure.
 
 Route and finish runs count the router's violations. F1 and EF1

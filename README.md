@@ -76,7 +76,7 @@ runs/clock_regions_*.txt, and the other pictures in doc/images.
   hand-off check catches an SDC that sources an outside file, not one that calls outside procedures.
 - The outline, pins and straps in doc/integration.rst were read from the SOE5 database and not read again.
 - Release 1.0 is open. A `make signoff` from a clean checkout of 5b4ad42 (RC1) gave SIGNOFF PASS at both
-  levels, and `signoff run --release` passed on the strip it built. Its project-check step then rebuilt both
+  levels, and `signoff run --release` passed on both levels it built (RC2, RC3). Its project-check step then rebuilt both
   levels, because make had globbed the library files before the fresh checkout's library existed, so the
   second make saw new hashes. The glob now runs in the shell; a clean `make signoff` with that fix has not
   been run yet.
