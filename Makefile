@@ -38,7 +38,8 @@ CELL_CHECK_FILES ?= $(call netlist,hazard_strip) $(call netlist,hazard_engine)
 check-cells: synth-strip synth-top
 	$(PYTHON) flow/library/check_cells.py $(CELL_CHECK_FILES)
 
-# The check must reject the hand-written netlist and name both of its unapproved cells.
+# The check must reject the hand-written netlist and name both of its unapproved cells, and in a chip
+# netlist take hazard_engine and the cells named by --macro as macros while rejecting its delay cell.
 check-cells-fails:
 	@mkdir -p build/cell_check
 	@status=0; $(PYTHON) flow/library/check_cells.py tests/cases/cell_check/bad_netlist.v \
@@ -48,7 +49,15 @@ check-cells-fails:
 	  || ! grep -q 'unapproved cell sg13g2_dlygate4sd1_1 ' build/cell_check/bad_netlist.log; then \
 	  echo "check_cells did not reject tests/cases/cell_check/bad_netlist.v (exit $$status)"; exit 1; \
 	fi; \
-	echo "check_cells rejects tests/cases/cell_check/bad_netlist.v, as it must"
+	echo "check_cells rejects tests/cases/cell_check/bad_netlist.v, as it must"; \
+	status=0; $(PYTHON) flow/library/check_cells.py --macro 'chip_pad_*' tests/cases/cell_check/chip_netlist.v \
+	  > build/cell_check/chip_netlist.log || status=$$?; \
+	cat build/cell_check/chip_netlist.log; \
+	if [ $$status -ne 1 ] || [ $$(grep -c 'unapproved cell' build/cell_check/chip_netlist.log) -ne 1 ] \
+	  || ! grep -q '3 macros, 1 unapproved kinds' build/cell_check/chip_netlist.log; then \
+	  echo "check_cells did not take hazard_engine and the named pads as macros in tests/cases/cell_check/chip_netlist.v"; exit 1; \
+	fi; \
+	echo "check_cells takes hazard_engine and --macro cells as macros and still rejects the chip netlist's delay cell"
 
 # Synthesis
 # Yosys runs again only when the hash of its inputs changes. The hash covers the RTL, the settings,
@@ -153,7 +162,17 @@ model-test:
 .PHONY: function
 function:
 	signoff run signoff/hazard_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/engine_function
-	signoff run signoff/hazard_strip.toml --only lock,design --out build/ci/strip_function
+	signoff run signoff/hazard_strip.toml --only lock,design,bench,coverage,mutants --out build/ci/strip_function
+
+# Every reStructuredText file parses with docutils, and the check rejects a malformed table.
+RST_FILES = $(shell git ls-files '*.rst' 2>/dev/null | grep -v '^tests/cases/docs/')
+.PHONY: docs docs-fails
+docs:
+	$(PYTHON) flow/checks/check_docs.py $(RST_FILES)
+docs-fails:
+	@status=0; $(PYTHON) flow/checks/check_docs.py tests/cases/docs/bad_table.rst || status=$$?; \
+	if [ $$status -ne 1 ]; then echo "check_docs did not reject tests/cases/docs/bad_table.rst"; exit 1; fi; \
+	echo "check_docs rejects tests/cases/docs/bad_table.rst, as it must"
 
 # Constraints and taps before routing
 .PHONY: early
@@ -163,7 +182,7 @@ early: place-strip synth-top
 
 # Continuous integration, the README's test command
 .PHONY: ci
-ci: library check-cells-fails check-log-fails handoff-check-fails model-test function check-cells place-strip check-cells-placed check-floorplan check-floorplan-fails early
+ci: library check-cells-fails check-log-fails handoff-check-fails docs docs-fails model-test function check-cells place-strip check-cells-placed check-floorplan check-floorplan-fails early
 
 # Strip views for the engine, one session a corner
 # Until the strip is routed, the views come from its placed database with estimated wires.
@@ -235,6 +254,13 @@ clock-report:
 	  openroad -exit -no_init -threads $(THREADS) flow/report/clock_report.tcl > build/checks/clock_report/$(corner).log 2>&1 \
 	  || { tail -5 build/checks/clock_report/$(corner).log; exit 1; }; )
 	cat runs/clock_regions_slow.txt runs/clock_regions_typ.txt runs/clock_regions_fast.txt
+
+# Pin and supply-strap tables of both hand-off abstracts, read by the integration notes
+.PHONY: pin-tables
+pin-tables:
+	$(foreach level,hazard_strip hazard_engine,$(PYTHON) flow/report/pin_table.py $(HANDOFF)/$(level)/$(level).lef \
+	  $$(git rev-parse --short HEAD 2>/dev/null || echo handoff) > runs/pins_$(level).txt || exit 1; )
+	cat runs/pins_hazard_engine.txt
 
 # Cell-list check on the placed databases, repair buffers and scan cells included
 .PHONY: check-cells-placed
@@ -323,7 +349,7 @@ check-cells-final:
 	$(PYTHON) flow/library/check_cells.py build/hazard_strip/final.odb build/hazard_engine/final.odb
 
 signoff: signoff-strip signoff-engine
-	$(MAKE) check-cells-final project-checks flat-timing-annotation-fails handoff clock-report
+	$(MAKE) check-cells-final project-checks flat-timing-annotation-fails handoff clock-report pin-tables
 
 include flow/views.mk
 include flow/handoff.mk

@@ -54,12 +54,14 @@ Checking a netlist
 
 ``check_cells.py`` takes any number of structural Verilog netlists, DEF files or OpenROAD databases and fails
 on every cell that the approved list does not hold. It reads a database through ``openroad``, so filler,
-antenna and ECO cells are checked with the rest. Kit memories (``RM_IHPSG13_*``) and ``hazard_strip`` are
-accepted as macros.
+antenna and ECO cells are checked with the rest. Kit memories (``RM_IHPSG13_*``), ``hazard_strip`` and
+``hazard_engine`` are accepted as macros. A chip netlist names its own macros, such as pad cells or other
+hard blocks, with ``--macro`` (``*`` allowed, once per pattern); a pattern that matches no cell of a file
+is noted.
 
 .. code-block:: sh
 
-   python3 flow/library/check_cells.py chip_eco.v chip_filled.def chip_final.odb
+   python3 flow/library/check_cells.py --macro 'sg13g2_IOPad*' chip_eco.v chip_filled.def chip_final.odb
 
 For the engine's hand-off netlist of run SOE5 it gives::
 
@@ -76,7 +78,3 @@ The exit status is 0 when every file passes, 1 when a file holds an unapproved c
 cannot be read, which is a failure too. Chip integration should run it on the netlist after every ECO and on
 the database after fill, since both steps choose cells of their own. A fill or ECO script must take its cells
 from ``approved_cells.txt`` or give ``dont_use.txt`` to its tool.
-
-Note that the check accepts ``hazard_strip`` as a macro but not ``hazard_engine``. A chip netlist that
-instantiates the engine as a black box therefore shows ``hazard_engine`` as an unapproved cell, and only the
-other cells of that report are to be read.

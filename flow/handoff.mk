@@ -103,7 +103,8 @@ handoff: gds-strip gds-engine views-strip views-engine spef-strip
 	$(PYTHON) flow/checks/check_handoff.py $(HANDOFF)/hazard_engine
 
 # The check must reject a strip folder whose fast Liberty is missing and whose typical SPEF is empty, and
-# an engine folder whose func SDC at the slow corner sources a file from outside the folder.
+# two engine folders whose func SDC at the slow corner sources a file from outside the folder and calls its
+# procedure, or calls that procedure with no source at all.
 handoff-check-fails:
 	@mkdir -p build/handoff_check
 	@status=0; $(PYTHON) flow/checks/check_handoff.py tests/cases/handoff_check/hazard_strip \
@@ -117,8 +118,17 @@ handoff-check-fails:
 	@status=0; $(PYTHON) flow/checks/check_handoff.py tests/cases/handoff_check/outside_source/hazard_engine \
 	  > build/handoff_check/outside_source.log || status=$$?; \
 	cat build/handoff_check/outside_source.log; \
-	if [ $$status -ne 1 ] || [ "$$(grep -c FAIL build/handoff_check/outside_source.log)" -ne 1 ] \
-	  || ! grep -q 'FAIL hazard_engine_func_slow.sdc:[0-9]*: sources /opt/signoff/sdc.tcl' build/handoff_check/outside_source.log; then \
+	if [ $$status -ne 1 ] || [ "$$(grep -c FAIL build/handoff_check/outside_source.log)" -ne 2 ] \
+	  || ! grep -q 'FAIL hazard_engine_func_slow.sdc:[0-9]*: sources /opt/signoff/sdc.tcl' build/handoff_check/outside_source.log \
+	  || ! grep -q 'FAIL hazard_engine_func_slow.sdc:[0-9]*: calls at_mean_arrival' build/handoff_check/outside_source.log; then \
 	  echo "check_handoff did not reject tests/cases/handoff_check/outside_source/hazard_engine (exit $$status)"; exit 1; \
 	fi; \
 	echo "check_handoff rejects tests/cases/handoff_check/outside_source/hazard_engine, as it must"
+	@status=0; $(PYTHON) flow/checks/check_handoff.py tests/cases/handoff_check/outside_proc/hazard_engine \
+	  > build/handoff_check/outside_proc.log || status=$$?; \
+	cat build/handoff_check/outside_proc.log; \
+	if [ $$status -ne 1 ] || [ "$$(grep -c FAIL build/handoff_check/outside_proc.log)" -ne 1 ] \
+	  || ! grep -q 'FAIL hazard_engine_func_slow.sdc:[0-9]*: calls at_mean_arrival' build/handoff_check/outside_proc.log; then \
+	  echo "check_handoff did not reject tests/cases/handoff_check/outside_proc/hazard_engine (exit $$status)"; exit 1; \
+	fi; \
+	echo "check_handoff rejects tests/cases/handoff_check/outside_proc/hazard_engine, as it must"

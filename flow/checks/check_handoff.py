@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Fails a hand-off folder whose manifest leaves out an expected file, names no commit or has a line it
 cannot read, whose files are missing, empty, unlisted or changed since the manifest was written, or whose
-SDC files read a file from outside the folder."""
+SDC files read a file from outside the folder or call a command that the SDC 2.1 standard does not hold
+(a procedure defined outside the folder, such as a sign-off helper)."""
 import argparse
 import hashlib
 import os
@@ -14,6 +15,23 @@ COMMIT = re.compile(r"\bcommit [0-9a-f]{40}\b")
 TABLE = "Files (SHA-256):"
 ENTRY = re.compile(r"^([0-9a-f]{64})  (\S+)$")
 READS = re.compile(r"(?:^|[\[;])\s*(source|read_sdc|include)\s+(?:-\S+\s+)*(\S+)")
+# Commands of the SDC 2.1 standard, with the Tcl commands it admits (expr, list, set). Anything else needs a
+# procedure from outside the folder.
+SDC_COMMANDS = set("""
+    all_clocks all_inputs all_outputs all_registers create_clock create_generated_clock create_voltage_area
+    current_design current_instance get_cells get_clocks get_lib_cells get_lib_pins get_libs get_nets
+    expr get_pins get_ports group_path list sdc_version set set_case_analysis set_clock_gating_check set_clock_groups
+    set_clock_latency set_clock_sense set_clock_transition set_clock_uncertainty set_data_check
+    set_disable_timing set_drive set_driving_cell set_false_path set_fanout_load set_hierarchy_separator
+    set_ideal_latency set_ideal_network set_ideal_transition set_input_delay set_input_transition
+    set_level_shifter_strategy set_level_shifter_threshold set_load set_logic_dc set_logic_one
+    set_logic_zero set_max_area set_max_capacitance set_max_delay set_max_dynamic_power set_max_fanout
+    set_max_leakage_power set_max_time_borrow set_max_transition set_min_capacitance set_min_delay
+    set_min_porosity set_min_pulse_width set_multicycle_path set_operating_conditions set_output_delay
+    set_port_fanout_number set_propagated_clock set_resistance set_sense set_timing_derate set_units
+    set_voltage set_wire_load_min_block_size set_wire_load_mode set_wire_load_model
+    set_wire_load_selection_group
+""".split())
 
 
 def expected_files(level):
@@ -33,20 +51,29 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def sdc_statements(folder, name):
+    """Each statement of an SDC file with its first line number, comments and line continuations removed."""
+    statements, statement, first = [], "", 0
+    for number, line in enumerate(open(os.path.join(folder, name), errors="replace").read().splitlines(), 1):
+        if not statement:
+            first = number
+            if line.lstrip().startswith("#"):
+                continue
+        if line.endswith("\\"):
+            statement += line[:-1] + " "
+            continue
+        statements.append((first, statement + line))
+        statement = ""
+    if statement:
+        statements.append((first, statement))
+    return statements
+
+
 def outside_reads(folder, name):
     """Each file that an SDC sources or reads and that does not lie in the folder."""
     found = []
     inside = os.path.abspath(folder) + os.sep
-    statement, first = "", 0
-    for number, line in enumerate(open(os.path.join(folder, name), errors="replace").read().splitlines(), 1):
-        if not statement:
-            first = number
-        if line.endswith("\\"):
-            statement += line[:-1] + " "
-            continue
-        statement, line = "", statement + line
-        if line.lstrip().startswith("#"):
-            continue
+    for first, line in sdc_statements(folder, name):
         for command, target in READS.findall(line):
             target = target.strip("{}\"]")
             verb = {"source": "sources", "read_sdc": "reads", "include": "includes"}[command]
@@ -57,6 +84,24 @@ def outside_reads(folder, name):
                 found.append(f"{name}:{first}: {verb} {target}, outside the folder")
             elif not os.path.isfile(path):
                 found.append(f"{name}:{first}: {verb} {target}, which the folder does not hold")
+    return found
+
+
+def outside_calls(folder, name):
+    """Each command of an SDC that the SDC standard does not hold. What a file reads is judged by
+    outside_reads."""
+    found = []
+    for first, statement in sdc_statements(folder, name):
+        for part in statement.split(";"):
+            # A bracket right after a name character is a bus bit ({elev_tdata[0]}); any other opens a
+            # command, inside braces too ({[proc] + 1} in an expr).
+            commands = re.findall(r"(?<![\w\]\)])\[\s*([^\s\[\]{}]+)", part)
+            words = part.split()
+            if words and not words[0].startswith("["):
+                commands.insert(0, words[0])
+            for command in commands:
+                if command not in SDC_COMMANDS and command not in ("source", "read_sdc", "include"):
+                    found.append(f"{name}:{first}: calls {command}, not an SDC command")
     return found
 
 
@@ -111,6 +156,7 @@ def main():
             problems.append(f"{name}: empty")
         elif name.endswith(".sdc"):
             problems += outside_reads(folder, name)
+            problems += outside_calls(folder, name)
 
     for name, digest in sorted(listed.items()):
         path = os.path.join(folder, name)

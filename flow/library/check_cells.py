@@ -14,8 +14,9 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 APPROVED = ROOT / "flow" / "library" / "approved_cells.txt"
 
-# Kit memories and the hardened strip are macros, allowed by name
-MACROS = ["RM_IHPSG13_*", "hazard_strip"]
+# Kit memories and the project's hardened blocks are macros, allowed by name. A chip netlist names its
+# own macros (pads, other hard blocks) with --macro.
+MACROS = ["RM_IHPSG13_*", "hazard_strip", "hazard_engine"]
 
 DECLARATIONS = {"input", "output", "inout", "wire", "reg", "logic", "tri", "supply0", "supply1", "wand", "wor"}
 
@@ -160,7 +161,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("files", nargs="+", type=Path)
     parser.add_argument("--approved", type=Path, default=APPROVED)
+    parser.add_argument("--macro", action="append", default=[], metavar="PATTERN",
+                        help="a further macro's cell name, * allowed; repeat for each")
     arguments = parser.parse_args()
+    patterns = MACROS + arguments.macro
 
     failed = False
     try:
@@ -169,7 +173,7 @@ def main():
             used = read_cells(path)
             if not used:
                 raise Unreadable(f"{path}: no cell instance found")
-            macros = {cell for cell in used if any(fnmatch.fnmatchcase(cell, pattern) for pattern in MACROS)}
+            macros = {cell for cell in used if any(fnmatch.fnmatchcase(cell, pattern) for pattern in patterns)}
             wrong = sorted(cell for cell in used if cell not in approved and cell not in macros)
             for cell in wrong:
                 print(f"{path}: unapproved cell {cell} ({used[cell]} instances)")
@@ -178,6 +182,10 @@ def main():
             print(f"{verdict} {path}: {cells} cells of {len(used) - len(macros)} kinds, "
                   f"{sum(used[cell] for cell in macros)} macros, {len(wrong)} unapproved kinds")
             failed |= bool(wrong)
+            unmatched = [pattern for pattern in arguments.macro
+                         if not any(fnmatch.fnmatchcase(cell, pattern) for cell in used)]
+            for pattern in unmatched:
+                print(f"{path}: note: --macro {pattern} matches no cell here")
     except (Unreadable, OSError, UnicodeDecodeError) as error:
         print(f"check_cells: {error}", file=sys.stderr)
         return 2

@@ -1,0 +1,1 @@
+Stand-in for hazard_engine.v in the hand-off check's bad case.

@@ -72,8 +72,7 @@ runs/clock_regions_*.txt, and the other pictures in doc/images.
   and 99, engine 1, 16, 17 and 111. The stuck-bit memory runs are an extra bench, which sign-off does not
   count at a release; the design's bench alone gives the engine 86.7% and 90%, the strip 96.7% and 85%.
 - Hand-off: the abstract blocks TopMetal2 over the whole outline, so the chip's grid joins the supply straps
-  at their ends only; the cell-list check does not accept `hazard_engine` as a macro in a chip netlist; the
-  hand-off check catches an SDC that sources an outside file, not one that calls outside procedures.
+  at their ends only.
 - The outline, pins and straps in doc/integration.rst were read from the SOE5 database and not read again.
 - Release 1.0 is open. A `make signoff` from a clean checkout of 5b4ad42 (RC1) gave SIGNOFF PASS at both
   levels, and `signoff run --release` passed on both levels it built (RC2, RC3). Its project-check step then rebuilt both
@@ -85,7 +84,7 @@ runs/clock_regions_*.txt, and the other pictures in doc/images.
 
 The flow needs the machine's `signoff` command, which is the project's sign-off: only its SIGNOFF PASS counts.
 It also uses OpenROAD-flow-scripts (synthesis), OpenROAD (the project's own Tcl stages), Yosys with
-`read_slang`, Verilator, KLayout's Python module (`$PYTHON_EXE`), Python 3 with NumPy, and the IHP SG13G2 kit in
+`read_slang`, Verilator, KLayout's Python module (`$PYTHON_EXE`), Python 3 with NumPy and docutils, and the IHP SG13G2 kit in
 `$PDK_ROOT`. No kit file is copied into the repository: `make library` derives the approved library from the
 installed kit at build time.
 
@@ -95,8 +94,9 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It derives the library, checks that the cell-list, log and floorplan checks fail on their bad inputs, runs the
-model's self-tests, runs `signoff` on the design, the bench, coverage and the mutants, synthesizes both levels, places the
+It derives the library, checks that the cell-list, log, hand-off, documentation and floorplan checks fail on
+their bad inputs, parses every .rst file with docutils (`make docs`), runs the model's self-tests, runs
+`signoff` on the design, the bench, coverage and the mutants of both levels, synthesizes both levels, places the
 strip, holds it to the floorplan and scan targets, and runs `signoff --early` on both levels.
 
 Other targets: `make synth-strip`, `make place-strip`, `make views-strip`, `make gds-strip`, `make gds-engine`
