@@ -255,6 +255,16 @@ clock-report:
 	  || { tail -5 build/checks/clock_report/$(corner).log; exit 1; }; )
 	cat runs/clock_regions_slow.txt runs/clock_regions_typ.txt runs/clock_regions_fast.txt
 
+# The kit's antenna deck in the stricter form of the tool notes, on both hand-off GDS files. Not part of
+# make signoff: on release 1.0 it fails on two macro address nets of the strip (runs/antenna.rst).
+.PHONY: antenna-strict
+antenna-strict:
+	@status=0; \
+	for level in hazard_strip hazard_engine; do \
+	  $(PYTHON) flow/checks/antenna_strict.py $(HANDOFF)/$$level/$$level.gds $$level build/checks/antenna_strict \
+	    --threads $(THREADS) || status=1; \
+	done; exit $$status
+
 # Pin and supply-strap tables of both hand-off abstracts, read by the integration notes
 .PHONY: pin-tables
 pin-tables:

@@ -23,11 +23,11 @@ DR-4  serious  Flat ground at height z0: incomplete windows near the    An incom
                edge gave a deviation of 78 z0, so the score depended    footprint that contains it
                on absolute height
 DR-5  serious  With the test_mode bypass inside the synchronizer, a     The test_mode multiplexer sits after the stages, at   scan shift simulation,
-               0011 shift pattern reset every strip two cycles in four  each strip's rst_n                                     final top netlist (PC1)
+               0011 shift pattern reset every strip two cycles in four  each strip's rst_n                                     final top netlist (RC4)
 DR-6  serious  bist_start in row 100 changed BIST_EN with every port    The test starts only when the engine is idle; MEN    bench bist
                busy and overwrote the line buffer without a flag        low one cycle each side of a BIST_EN change
-DR-7  serious  u_elev A_DIN hold at slow: 1.05 ns macro hold against    Macros clocked about 1.0 ns early at slow and at      macro-pin hold +0.314 ns
-               0.35 ns clock-to-Q and 0.3 ns advance fails by 0.45 ns   least 0.45 ns at fast; bit masks tied high            slow, +0.161 ns fast (PC1)
+DR-7  serious  u_elev A_DIN hold at slow: 1.05 ns macro hold against    Macros clocked about 1.0 ns early at slow and at      macro-pin hold +0.275 ns
+               0.35 ns clock-to-Q and 0.3 ns advance fails by 0.45 ns   least 0.45 ns at fast; bit masks tied high            slow, +0.151 ns fast (RC4)
 DR-8  minor    156 columns do not divide into 8- and 16-cycle slots     Slots restart per row; whole words of used columns    first and last columns, bench
 DR-9  minor    2,640 scan flip-flops took 64% of the planned area       20 um2 a cell; outline reset at RTL freeze            synthesis record in runs/
 ===== ======== ======================================================= ===================================================== ===========================

@@ -5,41 +5,42 @@ The engine is delivered as one hard block, ``hazard_engine``, that holds four co
 ``hazard_strip``. Chip integration sees only the top's ports, which the interface document lists with their
 behaviour. This page gives what the integrator needs beyond the ports.
 
-Both levels signed off in runs SO6 (strip, commit eb18bc4) and SOE7 (engine, commit f016e9e). Every figure
-below names the run that gave it. The outline, pins and straps were read from the engine's final database of
-SOE5 (``8_eco.odb``) and its abstract. The floorplan, pin and grid scripts that place them have not changed
-since, apart from the rows kept free along the strips (runs/engine_grid.rst), and they were not read again
-from the SOE7 database.
+Both levels signed off in runs SO6 (strip, commit eb18bc4) and SOE7 (engine, commit f016e9e). Release 1.0
+(doc/release.rst) is commit 6fcf5ce, whose ``make signoff`` from a clean checkout (RC4) rebuilt both levels
+and gave every sign-off figure of SO6 and SOE7 again. Every figure below names the run that gave it. The
+outline, pin and strap tables were read from RC4's abstracts by ``flow/report/pin_table.py``
+(``make pin-tables``), which writes runs/pins_hazard_engine.txt and runs/pins_hazard_strip.txt.
 
 Outline and pins
 ----------------
 
-The block is a rectangle of 2,802.72 x 3,391.92 um (SOE5). The four strips are stacked north to south in R0,
+The block is a rectangle of 2,802.72 x 3,391.92 um (RC4). The four strips are stacked north to south in R0,
 strip 0 at the north, each 2,251.68 x 767.34 um, from x = 300.48 um. Their lower edges lie at y = 2,523.78,
 1,695.96, 868.14 and 40.32 um. The top's own cells sit in the west and east margins and the 60 um channels.
 
 Every signal pin is 0.2 x 0.72 um on Metal2 (north edge) or 0.72 x 0.2 um on Metal3 (west and east edges).
 Positions are pin centres along the edge, from the south-west corner.
 
-======= ============================ ===== ======== ======================= =====
-Edge    Ports                        Dir   Layer    Position (um)           Run
-======= ============================ ===== ======== ======================= =====
-north   clk                          in    Metal2   x = 159.36              SOE5
-north   scan_in[7:0]                 in    Metal2   x = 1,121.3 to 1,128.0  SOE5
-north   scan_enable, test_mode,      in    Metal2   x = 1,134.7 to 1,199.0  SOE5
-        bist_start, rst_n
-north   scan_out[7:0], bist_done,    out   Metal2   x = 1,189.4 to 1,200.0  SOE5
+======= ============================ ===== ======== ========================= =====
+Edge    Ports                        Dir   Layer    Position (um)             Run
+======= ============================ ===== ======== ========================= =====
+north   clk                          in    Metal2   x = 159.36                RC4
+north   scan_in[7:0]                 in    Metal2   x = 1,121.28 to 1,128.00  RC4
+north   scan_enable                  in    Metal2   x = 1,134.72              RC4
+north   test_mode, bist_start, rst_n in    Metal2   x = 1,188.48, 1,194.24,   RC4
+                                                    1,199.04
+north   scan_out[7:0], bist_done,    out   Metal2   x = 1,189.44 to 1,200.00  RC4
         bist_fail
-west    elev_tdata[15:0]             in    Metal3   y = 2,774.5 to 2,787.1  SOE5
-west    elev_tdata[31:16]            in    Metal3   y = 1,946.3 to 1,958.9  SOE5
-west    elev_tdata[47:32]            in    Metal3   y = 1,372.6 to 1,385.2  SOE5
-west    elev_tdata[63:48]            in    Metal3   y = 544.3 to 556.9      SOE5
-west    elev_tvalid, elev_tuser,     in    Metal3   y = 1,695.1 to 1,696.8  SOE5
-        elev_tlast
-east    score_tdata[31:0],           out   Metal3   y = 1,680.8 to 1,710.2  SOE5
+west    elev_tdata[15:0]             in    Metal3   y = 2,774.52 to 2,787.12  RC4
+west    elev_tdata[31:16]            in    Metal3   y = 1,946.28 to 1,958.88  RC4
+west    elev_tdata[47:32]            in    Metal3   y = 1,372.56 to 1,385.16  RC4
+west    elev_tdata[63:48]            in    Metal3   y = 544.32 to 556.92      RC4
+west    elev_tuser, elev_tlast,      in    Metal3   y = 1,695.12 to 1,696.80  RC4
+        elev_tvalid
+east    score_tdata[31:0],           out   Metal3   y = 1,680.84 to 1,710.24  RC4
         score_tvalid, score_tlast,
         score_tuser[1:0]
-======= ============================ ===== ======== ======================= =====
+======= ============================ ===== ======== ========================= =====
 
 Each input lane faces its own strip, so the gridding block's lane k should leave its chip pins near the y range
 of ``elev_tdata[16k+15:16k]``. The south edge has no pin.
@@ -47,7 +48,7 @@ of ``elev_tdata[16k+15:16k]``. The south edge has no pin.
 Blocked layers
 ~~~~~~~~~~~~~~
 
-The abstract covers the whole outline with obstructions on every layer from Metal1 to TopMetal2 (SOE5). The
+The abstract covers the whole outline with obstructions on every layer from Metal1 to TopMetal2 (RC4). The
 chip routes nothing over the block, and its channels must pass around it. Inside, the strips block Metal1 to
 TopMetal1, the top's signals run on Metal2 to Metal5 in its margins and channels, and its grid has Metal1
 rails and TopMetal1 and TopMetal2 straps.
@@ -63,10 +64,10 @@ covers those 10.08 um.
 =========== ======= ========== ====================================== ======================= =====
 Pin         Straps  Width      Centres (um)                           Extent in x (um)        Run
 =========== ======= ========== ====================================== ======================= =====
-VDD         85      4.0 um     y = 30.0, then 41.34 to 3,361.34       10.08 to 2,792.64       SOE5
+VDD         85      4.0 um     y = 30.0, then 41.34 to 3,361.34       10.08 to 2,792.64       RC4
                                every 40 um                            (the first 269.78 to
                                                                       2,597.58)
-VSS         84      4.0 um     y = 21.34 to 3,341.34 every 40 um      10.08 to 2,792.64       SOE5
+VSS         84      4.0 um     y = 21.34 to 3,341.34 every 40 um      10.08 to 2,792.64       RC4
 =========== ======= ========== ====================================== ======================= =====
 
 Power and IR drop

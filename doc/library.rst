@@ -11,8 +11,8 @@ Rules
 -----
 
 Each rule is read from the kit's transistor netlist (``cdl/sg13g2_stdcell.cdl``) or from its Liberty files,
-never from a cell's name. The counts below are those of the kit installed for runs SO5 and SOE5, as
-``make library`` prints them. No cell is matched by more than one rule.
+never from a cell's name. The counts below are those of the kit installed for runs SO5 and SOE5 and for
+the release build RC4, as ``make library`` prints them. No cell is matched by more than one rule.
 
 ===================== =================================================================== ======= ============================================
 Rule                  What it removes                                                     Cells   Cells removed
@@ -63,9 +63,15 @@ is noted.
 
    python3 flow/library/check_cells.py --macro 'sg13g2_IOPad*' chip_eco.v chip_filled.def chip_final.odb
 
-For the engine's hand-off netlist of run SOE5 it gives::
+For the engine's hand-off netlist of the release build (RC4) it gives::
 
-   PASS build/handoff/hazard_engine/hazard_engine.v: 169653 cells of 42 kinds, 4 macros, 0 unapproved kinds
+   PASS build/handoff/hazard_engine/hazard_engine.v: 167546 cells of 42 kinds, 4 macros, 0 unapproved kinds
+
+and for the project's chip-level case, with the chip's pads named as macros::
+
+   python3 flow/library/check_cells.py --macro 'chip_pad_*' tests/cases/cell_check/chip_netlist.v
+   tests/cases/cell_check/chip_netlist.v: unapproved cell sg13g2_dlygate4sd1_1 (1 instances)
+   FAIL tests/cases/cell_check/chip_netlist.v: 2 cells of 2 kinds, 3 macros, 1 unapproved kinds
 
 and for the project's own bad case (``make check-cells-fails``) it names every unapproved cell with its
 count::

@@ -107,6 +107,12 @@ RL4   engine       release          5b4ad42  +1.833         0.00      +0.067   0
 RC1   both         make signoff     5b4ad42  +1.833         0.00      +0.067   0        0      .             .
 RC2   strip        release, clean   5b4ad42  +1.402         0.00      +0.063   0        0      381,557       .
 RC3   engine       release, clean   5b4ad42  +1.833         0.00      +0.067   0        0      288,889       .
+CI3   both         CI, fresh clone  6fcf5ce  .              .         .        .        .      .             .
+RC4   both         make signoff     6fcf5ce  +1.833         0.00      +0.067   0        0      .             .
+RC5   strip        release, clean   6fcf5ce  +1.402         0.00      +0.063   0        0      381,557       .
+RC6   engine       release, clean   6fcf5ce  +1.833         0.00      +0.067   0        0      288,889       .
+AN1   strip        strict antenna   6fcf5ce  .              .         .        .        2 nets .             antenna
+AN2   engine       strict antenna   6fcf5ce  .              .         .        .        2 nets .             antenna
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
 
 Sign-off runs (SO, SOE) take WNS and hold from sign-off's extracted timing over both modes and three
@@ -142,7 +148,23 @@ runs/signoff.csv equalled the committed one. Its project-check step then began t
 make had globbed the library files before the library existed; that run was not waited for, and the glob now
 runs in the shell (6933f87). RC2 and RC3 ran ``signoff run --release`` on RC1's build: SIGNOFF PASS with 29 checks at the strip and 30
 at the engine. RC3 ran while RC1's unwanted rebuild was under way, and that rebuild was then stopped.
-A full ``make signoff`` from a clean checkout of the final commit was not run in this closure.
+RC4 is release 1.0's run: ``make signoff`` in a fresh clone of 6fcf5ce with an empty build folder, 68
+minutes on the 15-core machine at four threads a stage. It rebuilt both levels to GDS and gave SIGNOFF PASS
+on the strip (28 checks) and the engine (29), the lock check having nothing to compare outside the project's
+folder; the figures that it wrote to runs/signoff.csv equalled the committed ones, so the clone's copy was
+left unchanged. Its final databases (the strip's 6_final.odb and the engine's 8_eco.odb) have the same MD5
+sums as those that SO6 and SOE7 judged. The project's checks then ran on the same build without rebuilding anything (every stage
+reported its inputs unchanged): the cell list of both final databases, the scan shift through all eight
+chains, the four-state reset simulation, flat timing (+1.386 ns setup at slow, +0.037 ns hold at fast), the
+hold-cell share (0.07% and 1.18%), macro-pin hold (+0.275 ns slow, +0.151 ns fast), the flat-timing check's
+bad input, the hand-off folders and their check, the clock-region report (equal to CR2) and the pin tables
+(runs/pins_*.txt, equal to those read on the SOE7 abstract apart from the run column). RC5 and RC6 ran
+``signoff run --release`` on RC4's build from a second clone of 6fcf5ce beside the lock: SIGNOFF PASS with
+30 checks at the strip and 31 at the engine, the lock and record checks included. CI3 is ``.ci/run`` in a
+fresh clone of 6fcf5ce with an empty HOME: it passed in 9 minutes 40 seconds with both levels' bench,
+coverage and mutants and the documentation check.
+AN1 and AN2 ran the kit's antenna deck in the stricter form of the tool notes on RC4's GDS; their DRC
+column counts the nets that it flags (runs/antenna.rst).
 
 Route and finish runs count the router's violations. F1 and EF1
 timed without wires: their extraction was never read back into the timer (see runs/strip_to_gds.rst), so

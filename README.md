@@ -15,18 +15,19 @@ in the west and east margins and the channels.*
 
 ## Targets and results
 
-Both levels give **SIGNOFF PASS**: `hazard_strip` in run SO6 (29 checks passed, built from commit eb18bc4,
-whose strip databases later commits rebuilt unchanged) and `hazard_engine`, the top with its four strips, in
-run SOE7 (30 checks, commit f016e9e). The project's own checks passed on the same build (PC2), and the
-release bars (`signoff run --release`) passed at both levels on those databases (RL3 on 94c56f2, RL4 on
-5b4ad42). Release 1.0 is not yet named: a full `make signoff` from a clean checkout has still to be run on it.
+**Release 1.0 is commit 6fcf5ce, tagged `v1.0`** ([doc/release.rst](doc/release.rst)). `make signoff` from a
+clean checkout of it (run RC4) rebuilt both levels and gave **SIGNOFF PASS** at both, with the project's own
+checks passing, and `signoff run --release` passed at both levels on that build (RC5: 30 checks, RC6: 31).
+Every sign-off figure of RC4 equalled those of the closure runs below: `hazard_strip` in run SO6 (built from
+commit eb18bc4) and `hazard_engine`, the top with its four strips, in run SOE7 (commit f016e9e), with the
+project's checks in PC2.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | setup strip +1.402 ns, engine +1.833 ns (sign-off, extracted); flat across the hierarchy +1.386 ns | SO6, SOE7, PC2 |
 | setup, typical and fast corners | met | strip +3.188 and +4.121 ns, engine +3.177 and +3.704 ns | SO6, SOE7 |
 | hold, slow, typical and fast corners, 50 ps uncertainty | met | strip +0.250, +0.135, +0.063 ns; engine +0.228, +0.126, +0.067 ns; flat +0.037 ns at fast | SO6, SOE7, PC2 |
-| scan shift | 25 MHz, own mode | `shift` at 40 ns: setup strip +19.57 ns, engine +18.95 ns, hold as in func; eight chains shift 0011 and random bits through all four strips on the final netlists | SO6, SOE7, PC2 |
+| scan shift | 25 MHz, own mode | `shift` at 40 ns: worst setup or recovery strip +19.57 ns, engine +18.95 ns (recovery of `rst_n`), hold as in func; eight chains shift 0011 and random bits through all four strips on the final netlists | SO6, SOE7, PC2, RC4 |
 | input delay, west stream | 3.4 ns | met in sign-off at every corner | SOE7 |
 | output delay, east stream | 4.2 ns | met in sign-off at every corner | SOE7 |
 | latency, sample to score | at most 2,380 cycles, constant | 1,912 cycles for every cell (`bench_latency_cycles`, judged as a goal) | SO6, SOE7 |
@@ -73,12 +74,12 @@ runs/clock_regions_*.txt, and the other pictures in doc/images.
   count at a release; the design's bench alone gives the engine 86.7% and 90%, the strip 96.7% and 85%.
 - Hand-off: the abstract blocks TopMetal2 over the whole outline, so the chip's grid joins the supply straps
   at their ends only.
-- The outline, pins and straps in doc/integration.rst were read from the SOE5 database and not read again.
-- Release 1.0 is open. A `make signoff` from a clean checkout of 5b4ad42 (RC1) gave SIGNOFF PASS at both
-  levels, and `signoff run --release` passed on both levels it built (RC2, RC3). Its project-check step then rebuilt both
-  levels, because make had globbed the library files before the fresh checkout's library existed, so the
-  second make saw new hashes. The glob now runs in the shell; a clean `make signoff` with that fix has not
-  been run yet.
+- Antennas: the kit's deck in the stricter form of the sign-off command's tool notes (`make antenna-strict`,
+  not part of `make signoff`) fails on release 1.0's GDS. Two memory address nets inside the strip, and so
+  in all four strips, reach their macro pin on a long Metal4 segment before Metal5 joins the driver:
+  cumulative ratios 227.5 and 223.7 against 200 (runs AN1, AN2 in runs/antenna.rst). Sign-off's antenna
+  and DRC checks pass them, and OpenROAD's checker credits the driver at Metal4. The engine's own nets
+  have no marker.
 
 ## Tools
 
@@ -104,10 +105,12 @@ Other targets: `make synth-strip`, `make place-strip`, `make views-strip`, `make
 project's checks and the hand-off folders under `build/handoff/`), `make handoff`, `make images`.
 After the two sign-off runs, `make signoff` runs the project's own checks: the scan shift simulation, the
 four-state reset simulation, flat timing, the hold-cell share, macro-pin hold, the cell list of the final
-databases and the flat-timing check's own bad input, then writes the hand-off folders and the clock-region
-report (`make clock-report`, runs/clock_regions_*.txt). On the 15-core machine of this release's runs the
+databases and the flat-timing check's own bad input, then writes the hand-off folders, the clock-region
+report (`make clock-report`, runs/clock_regions_*.txt) and the pin tables of both abstracts (`make
+pin-tables`, runs/pins_*.txt). On the 15-core machine of this release's runs the
 strip took 8 minutes to GDS and the engine 22, the strip's sign-off 10 minutes and the engine's about 20 minutes
-when run alone. CI (`.ci/run` in a fresh clone) took 9 minutes.
+when run alone; `make signoff` from a clean checkout took 68 minutes (RC4). CI (`.ci/run` in a fresh clone)
+took 9 minutes 40 seconds (CI3).
 Build results go to `build/`, which may be a link to a cache folder; every stage runs again only when the
 content of its inputs changes.
 
