@@ -7,7 +7,8 @@ ihp-sg13g2) give a stricter form of the deck, which counts a diode only on the l
 joins the gate, and note that sign-off does not run it. ``flow/checks/antenna_strict.py`` writes that form
 from the installed kit at run time and runs it (``make antenna-strict``). It is not part of ``make signoff``.
 
-Runs AN1 and AN2 read release 1.0's GDS of RC4 (commit 6fcf5ce), 4 and 10 minutes.
+Runs AN1 and AN2 read release 1.0's GDS of RC4 (commit 6fcf5ce), 4 and 10 minutes. AN3 is a study on a
+scratch copy, described below.
 
 ===== ============== =================================================================== ===================
 Run   Level          Result                                                              Worst ratio (200)
@@ -30,6 +31,17 @@ the net alone. The tool notes say that a ratio up to 220 may stand; these two ex
 The 1,600 diodes that the engine sets at the strips' edges (flow/stages/engine_diodes.tcl) leave no marker
 on the engine's own nets.
 
-This is an open item of release 1.0: the fix, a diode beside each of the two macro pins joined below
-Metal4, or a Metal5 jumper next to the pin, needs a new route of the strip and new sign-off runs, which
+The deck counts the memory's own metal behind the pin too: its Metal2 ratio for the first gate is 49.4
+(about 9.9 um2), where OpenROAD counts 1.17 for the route outside the macro, so part of each ratio lies
+inside the memory layout and cannot be rerouted.
+
+Study AN3, on a scratch copy of RC4's strip database only, put an ``sg13g2_antennanp`` on each of the two
+nets at the nearest free site outside the memories' 20 um halo (60 um from each pin, since the rows next to
+the halo are full), rerouted the two nets incrementally (0 router violations, ``check_antennas`` clean),
+streamed the GDS and ran the strict deck again: both gates kept the same ratios, 227.5 and 223.7. The router
+joined the far diode above Metal4, or not on the pin's side of the net, so a diode there does not help. A fix
+needs the diffusion joined on Metal2 or Metal3 at the pin: a diode inside the halo next to the pin, which the
+floorplan check forbids today, or a route rule that keeps these nets' pin ends and their driver below Metal4.
+
+This is an open item of release 1.0. Either fix needs a new route of the strip and new sign-off runs, which
 release 1.0 does not have.

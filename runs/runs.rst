@@ -113,6 +113,7 @@ RC5   strip        release, clean   6fcf5ce  +1.402         0.00      +0.063   0
 RC6   engine       release, clean   6fcf5ce  +1.833         0.00      +0.067   0        0      288,889       .
 AN1   strip        strict antenna   6fcf5ce  .              .         .        .        2 nets .             antenna
 AN2   engine       strict antenna   6fcf5ce  .              .         .        .        2 nets .             antenna
+AN3   strip        antenna study    254fa6f  .              .         .        .        2 nets .             antenna
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
 
 Sign-off runs (SO, SOE) take WNS and hold from sign-off's extracted timing over both modes and three
@@ -164,7 +165,8 @@ bad input, the hand-off folders and their check, the clock-region report (equal 
 fresh clone of 6fcf5ce with an empty HOME: it passed in 9 minutes 40 seconds with both levels' bench,
 coverage and mutants and the documentation check.
 AN1 and AN2 ran the kit's antenna deck in the stricter form of the tool notes on RC4's GDS; their DRC
-column counts the nets that it flags (runs/antenna.rst).
+column counts the nets that it flags (runs/antenna.rst). AN3 (flow/studies/antenna_diode.tcl) added a diode to each flagged net on a scratch
+copy of the strip and rerouted them; the strict deck still flagged both.
 
 Route and finish runs count the router's violations. F1 and EF1
 timed without wires: their extraction was never read back into the timer (see runs/strip_to_gds.rst), so

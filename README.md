@@ -79,7 +79,8 @@ runs/clock_regions_*.txt, and the other pictures in doc/images.
   in all four strips, reach their macro pin on a long Metal4 segment before Metal5 joins the driver:
   cumulative ratios 227.5 and 223.7 against 200 (runs AN1, AN2 in runs/antenna.rst). Sign-off's antenna
   and DRC checks pass them, and OpenROAD's checker credits the driver at Metal4. The engine's own nets
-  have no marker.
+  have no marker. A diode at the nearest free site outside the memory's halo did not help (study AN3): the
+  fix needs the diffusion joined below Metal4 at the pin, which means a new route of the strip.
 
 ## Tools
 
