@@ -256,7 +256,7 @@ clock-report:
 	cat runs/clock_regions_slow.txt runs/clock_regions_typ.txt runs/clock_regions_fast.txt
 
 # The kit's antenna deck in the stricter form of the tool notes, on both hand-off GDS files. Not part of
-# make signoff: on release 1.0 it fails on two macro address nets of the strip (runs/antenna.rst).
+# make signoff: on release 1.0 it fails on two gates inside the strip's memories (runs/antenna.rst).
 .PHONY: antenna-strict
 antenna-strict:
 	@status=0; \

@@ -82,5 +82,5 @@ Each is in the README with its reason and record.
 - The abstract blocks TopMetal2 over the whole outline, so the chip's grid joins the supply straps at their
   ends only.
 - The kit's antenna deck in the stricter form of the sign-off command's tool notes, which sign-off does
-  not run, flags two memory address nets inside the strip at cumulative ratios 227.5 and 223.7 against 200
-  (runs/antenna.rst). Sign-off's own antenna and DRC checks pass.
+  not run, flags two gates inside the strip's memories, most likely on two address nets, at cumulative
+  ratios 227.5 and 223.7 against 200 (runs/antenna.rst). Sign-off's own antenna and DRC checks pass.

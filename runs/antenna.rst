@@ -18,15 +18,17 @@ AN2   hazard_engine  FAIL: the same two gates in the strip cell, and none on the
                      engine's own nets or across the strips' edges
 ===== ============== =================================================================== ===================
 
-Both gates lie inside memory macros of the strip: the address inputs ``A_ADDR[1]`` of ``u_rough`` (net
-``u_rough/net6516``, gate shapes at x = 1,222.3 um, y = 595 to 598 um) and ``B_ADDR[3]`` of ``u_colsum1``
-(gate shapes at x = 1,080.6 um, y = 94 to 97 um), in the strip's coordinates. KLayout reads the engine
-hierarchically and reports them once, in the strip cell, so they stand in all four strips. On each net a
-long Metal4 segment reaches the macro pin before Metal5 joins it to its driver: the Metal4 ratio alone is
-175.5 and 65.6, and the cumulative ratio from Metal1 to Metal4 is 227.5 and 223.7 against the rule's 200
-without a diode. OpenROAD's ``check_antennas -net u_rough/net6516`` on the same database counts a diffusion
-on the net at Metal4 and gives a limit of 14,172 there, which is why the route stage's antenna repair left
-the net alone. The tool notes say that a ratio up to 220 may stand; these two exceed that too.
+Both gates lie inside memory macros of the strip, in the strip's coordinates: shapes at x = 1,222.3 um,
+y = 595 to 598 um in ``u_rough``, and at x = 1,080.6 um, y = 94 to 97 um in ``u_colsum1``. The nearest macro
+pins are the address inputs ``A_ADDR[1]`` of ``u_rough`` (net ``u_rough/net6516``) and ``B_ADDR[3]`` of
+``u_colsum1``, 30 um and 53 um away; the nets were named from that nearness, since no extraction through
+the memory layout was run. KLayout reads the engine hierarchically and reports the gates once, in the strip
+cell, so they stand in all four strips. The deck's ratios per layer show a diffusion reaching each gate only
+from Metal5 on: the Metal4 ratio alone is 175.5 and 65.6, and the cumulative ratio from Metal1 to Metal4 is
+227.5 and 223.7 against the rule's 200 without a diode. OpenROAD's ``check_antennas -net u_rough/net6516``
+on the same database counts a diffusion on that net at Metal4 and gives a limit of 14,172 there, which is
+why the route stage's antenna repair left the net alone. The tool notes say that a ratio up to 220 may
+stand; these two exceed that too.
 
 The 1,600 diodes that the engine sets at the strips' edges (flow/stages/engine_diodes.tcl) leave no marker
 on the engine's own nets.

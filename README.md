@@ -75,12 +75,12 @@ runs/clock_regions_*.txt, and the other pictures in doc/images.
 - Hand-off: the abstract blocks TopMetal2 over the whole outline, so the chip's grid joins the supply straps
   at their ends only.
 - Antennas: the kit's deck in the stricter form of the sign-off command's tool notes (`make antenna-strict`,
-  not part of `make signoff`) fails on release 1.0's GDS. Two memory address nets inside the strip, and so
-  in all four strips, reach their macro pin on a long Metal4 segment before Metal5 joins the driver:
-  cumulative ratios 227.5 and 223.7 against 200 (runs AN1, AN2 in runs/antenna.rst). Sign-off's antenna
-  and DRC checks pass them, and OpenROAD's checker credits the driver at Metal4. The engine's own nets
-  have no marker. A diode at the nearest free site outside the memory's halo did not help (study AN3): the
-  fix needs the diffusion joined below Metal4 at the pin, which means a new route of the strip.
+  not part of `make signoff`) fails on release 1.0's GDS. It flags two gates inside the strip's memories,
+  and so in all four strips, most likely on the address nets nearest them, which a diffusion reaches only
+  from Metal5 on: cumulative ratios 227.5 and 223.7 against 200 (runs AN1, AN2 in runs/antenna.rst).
+  Sign-off's antenna and DRC checks pass them, and OpenROAD's checker credits the driver at Metal4. The
+  engine's own nets have no marker. A diode at the nearest free site outside the memory's halo did not
+  help (study AN3): a fix needs a diffusion joined below Metal4 at the pin, and so a new route of the strip.
 
 ## Tools
 
