@@ -86,7 +86,9 @@ set resize_only [expr {[info exists ::env(ECO_RESIZE_ONLY)] && $::env(ECO_RESIZE
 if {$resize_only} {
   set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
 }
-repair_design -slew_margin 20 -cap_margin 20
+# The margins are 10%: on RC13's finished engine, 20% flagged 68 nets where sign-off found 12 pins over, and
+# every buffer so added costs a reroute.
+repair_design -slew_margin 10 -cap_margin 10
 
 # Clock leaves
 # repair_design leaves the clock tree alone. A leaf whose register pins see more than 0.2 ns of slew at the
@@ -223,14 +225,22 @@ foreach net [$block getNets] {
 }
 puts "eco: $rerouted nets routed again"
 global_route -end_incremental
-detailed_route -output_drc $out/${to}_drc.rpt -save_guide_updates -verbose 1
 
-# Antennas on the new routes
+# The detailed router runs only when a net lost its wires: on an unchanged database it would still
+# reassign every track.
 set round 0
-while {[check_antennas] > 0 && $round < 5} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+if {$rerouted > 0 || $added > 0 || $resized > 0} {
   detailed_route -output_drc $out/${to}_drc.rpt -save_guide_updates -verbose 1
-  incr round
+
+  # Antennas on the new routes
+  while {[check_antennas] > 0 && $round < 5} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    detailed_route -output_drc $out/${to}_drc.rpt -save_guide_updates -verbose 1
+    incr round
+  }
+} else {
+  puts "eco: nothing changed, no routing"
+  close [open $out/${to}_drc.rpt w]
 }
 puts "eco: $round antenna rounds"
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
