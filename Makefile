@@ -159,10 +159,13 @@ check-log-fails:
 model-test:
 	$(PYTHON) model/test_model.py
 
-# Sign-off groups that need only the sources
-.PHONY: function
-function:
+# Sign-off groups that need only the sources, one run a level, each in its own folder, so that make -j
+# runs them beside each other and beside synthesis
+.PHONY: function function-engine function-strip
+function: function-engine function-strip
+function-engine:
 	signoff run signoff/hazard_engine.toml --only lock,design,bench,coverage,mutants --out build/ci/engine_function
+function-strip:
 	signoff run signoff/hazard_strip.toml --only lock,design,bench,coverage,mutants --out build/ci/strip_function
 
 # Every reStructuredText file parses with docutils, and the check rejects a malformed table.

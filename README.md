@@ -117,9 +117,10 @@ installed kit at build time.
 
 The test command, which `.ci/run` calls:
 
-    make ci
+    make -j3 ci
 
-It derives the library, checks that the cell-list, log, hand-off, supply-access, abstract, documentation
+The two levels' bench, coverage and mutant runs (`make function-engine`, `make function-strip`) go beside
+synthesis and the strip's placement. It derives the library, checks that the cell-list, log, hand-off, supply-access, abstract, documentation
 and floorplan checks fail on their bad inputs, parses every .rst file with docutils (`make docs`), runs the
 model's self-tests, runs `signoff` on the design, the bench, coverage and the mutants of both levels,
 synthesizes both levels, places the strip, holds it to the floorplan and scan targets, and runs
