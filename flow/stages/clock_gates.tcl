@@ -98,3 +98,55 @@ proc clock_gate_split {clock_net region_of max span} {
   puts "clock: [llength $gates] clock gates, $copies copies added, [llength $all] gates in all"
   return $all
 }
+
+# A buffer below every gate whose registers load it beyond one sg13g2_slgcp_1: more than max registers, or
+# registers spread over more than span (half-perimeter, dbu). The buffer sits at the registers' centroid and
+# drives them all, so the gate sees one input pin. Returns the number of buffers added.
+proc clock_gate_buffer {gates master max span} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $master]
+  set added 0
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks $iterm
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $max && $extent <= $span} {
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    foreach px $xs py $ys {
+      set x [expr {$x + $px / double([llength $sinks])}]
+      set y [expr {$y + $py / double([llength $sinks])}]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "[$gate getName]_leaf"]
+    set leaf [odb::dbNet_create $block "[$gate getName]_leaf_clk"]
+    $leaf setSigType CLOCK
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    [$buffer findITerm A] connect $gated
+    [$buffer findITerm X] connect $leaf
+    $buffer setLocation [expr {int($x) - [$buffer_master getWidth] / 2}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    incr added
+  }
+  puts "clock: $added gates drive their registers through a $master"
+  return $added
+}

@@ -93,12 +93,17 @@ proc clock_region_of {x y} {
 }
 
 # Clock gates, one a leaf cluster
-# sg13g2_slgcp_1 is the only gate cell, so a copy drives at most four registers within 30 um. With eight
-# within 60 um (CK11) 578 register pins behind copies and slice gates saw 196 ps of clock slew at the
-# typical corner on sign-off's extraction (limit 150 ps), and the ECO had to split 97 leaves. With four
-# within 30 um (CK12) no gated clock pin exceeded 0.16 ns at the slow corner at the tree stage.
+# Each gate is copied for every cluster of up to eight registers within 60 um (CK11). sg13g2_slgcp_1 is
+# the only gate cell, and eight registers spread over a cluster load it beyond the clock slew limit: in
+# SF1, 578 register pins behind copies and slice gates saw 196 ps at the typical corner on sign-off's
+# extraction (limit 150 ps). A gate that drives more than three registers, or registers over more than
+# 60 um, therefore drives them through one sg13g2_buf_4 at their centroid (CK13: 263 buffers, no gated
+# clock pin over 0.132 ns at the slow corner at the tree stage). Copies of at most four registers within
+# 30 um (CK12) also met the slew, with 372 more gates and 9,800 um2 more cells, and each copy's clock pin
+# toggles every cycle where a buffer behind a gate toggles only when the gate opens.
 source [file join [file dirname [info script]] clock_gates.tcl]
-clock_gate_split $clock_net clock_region_of 4 [clock_um 30]
+set gates [clock_gate_split $clock_net clock_region_of 8 [clock_um 60]]
+clock_gate_buffer $gates sg13g2_buf_4 3 [clock_um 60]
 
 set regions [dict create]
 foreach iterm [$clock_net getITerms] {
