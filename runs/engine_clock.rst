@@ -200,6 +200,8 @@ CK8   copies of up to eight registers, one compare a stage 238   213    -0.710 (
 CK9   as CK8, copies left on their leaf buffer             238   213    -0.755 (87)    47           -6.45
 CK10  slice gates in the RTL, copies of up to eight        254   125    -1.380 (143)   639          -0.46
 CK11  CK10 with copies within 60 um, ties shared           543   414    -0.531 (140)   448          +0.35
+CK12  CK11 with copies of four within 30 um                915   786    -0.478 (124)   402          +0.39
+CK13  CK11 with a sg13g2_buf_4 below 263 gates             543   414    -0.531 (142)   440          +0.41
 ===== ==================================================== ===== ====== ============== ============ ======
 
 CK8 also moved each copy one tree level up, onto the net that feeds its leaf buffer, so that the gate's
@@ -219,17 +221,31 @@ the floorplan's tie cells after global placement, at most eight loads within 60 
 (``flow/stages/tie_share.tcl``), which took the ties from 2,278 to 516 and the engine's own cell area at the
 tree stage from 260,216 to 247,370 um2.
 
-Open items
-----------
+Clock slew behind the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* A gate copy is one ``sg13g2_slgcp_1``, and eight registers within 60 um load it beyond the clock slew
-  limit: SF1 read 196 ps at the typical corner against 150 ps, at 578 of 2,447 register clock pins, and
-  RC13's ECO split 97 such leaves with a buffer. CK12 repeated CK11's tree stage on RC13's placement with
-  copies of at most four registers within 30 um, from a scratch copy of the stage scripts: 915 gates
-  instead of 543, no gated clock pin over 0.2 ns at slow (worst 0.157 ns, against 730 pins over and a
-  worst of 0.315 ns in the same reading of CK11), hold repair from -0.478 ns at 124 endpoints with 402
-  buffers, setup +0.39 ns, and 13,500 um2 more cell area at the tree stage. It was not routed, and the flow
-  still copies by eight; a leaf buffer below each copy would cost about 7,900 um2 instead.
+A gate copy is one ``sg13g2_slgcp_1``, the only gate cell of the list, and eight registers within 60 um
+load it beyond the clock slew limit: SF1 read 196 ps at the typical corner against 150 ps, at 578 of 2,447
+register clock pins, and RC13's ECO split 97 such leaves with a buffer, most of them below the RTL's own
+slice gates, which drive seven or eight registers each. CK12 and CK13 repeated CK11's tree stage on RC13's
+placement from scratch copies of the stage scripts, and read the slew at every register behind a gate at
+the slow corner on placement parasitics after the stage:
+
+===== ========================================== ===== ============ =========== ============= ==============
+Run   Slew fix                                   Gates Leaf buffers Pins > 0.2  Worst (ns)    Area (um2)
+===== ========================================== ===== ============ =========== ============= ==============
+CK11  none                                       543   0            730         0.315         247,370
+CK12  copies of at most four within 30 um        915   0            0           0.157         260,900
+CK13a buf_4 below gates of more than four        543   99           16          0.229         248,843
+CK13  buf_4 below gates of more than three, or   543   263          0           0.132         251,129
+      registers over more than 60 um
+===== ========================================== ===== ============ =========== ============= ==============
+
+In CK13a the pins over 0.2 ns all sat behind copies of four registers spread over 77 to 116 um
+(half-perimeter), which is what CK13 adds. CK13 meets the slew with the fewest cells: 9,771 um2 less than
+CK12 at the tree stage, 3,759 um2 more than CK11. A copy's clock pin toggles every cycle, where a buffer
+behind a gate toggles only in the cycles that the gate opens, so CK13 also adds less clock power than
+CK12. The flow takes CK13 (``clock_gate_buffer`` in ``flow/stages/clock_gates.tcl``) from 2043152.
 
 * The span of 0.106 ns misses the 0.10 ns aim. Channel 1 and the strips came out 0.06 to 0.10 ns earlier
   than the tree stage's estimate, channel 2 and the east region 0.12 to 0.17 ns earlier, so the wire

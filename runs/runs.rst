@@ -150,6 +150,8 @@ RC13  engine       finish stage     9621b08  +0.08          0.00      +0.05    .
 CI7   both         CI, fresh clone  9621b08  .              .         .        .        .      .             .
 SF1   engine       study, finish    9621b08  +0.081         0.00      +0.056   .        0      270,928       power
 CK12  engine       tree stage       scratch  +0.39          0.00      +0.03    .        .      260,901       engine_clock
+CK13  engine       tree stage       scratch  +0.41          0.00      +0.03    .        .      251,129       engine_clock
+CI9   both         CI, fresh clone  c996050  .              .         .        .        .      .             .
 CI8   both         CI, fresh clone  b7be216  .              .         .        .        .      .             .
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
 
@@ -328,3 +330,13 @@ configuration that has no row in runs/signoff.csv. Verdict: SIGNOFF FAIL, 27 che
 
 CI8 ran ``.ci/run`` in a fresh clone of b7be216 with an empty HOME, beside RC13's engine ECO round: it
 passed in 1,327 s.
+
+CK13 is the engine's tree stage on RC13's placement from a scratch copy of the stage scripts, with CK11's
+gate copies and a ``sg13g2_buf_4`` below each gate that drives more than three registers or registers
+spread over more than 60 um (CK13a: more than four, no span rule). runs/engine_clock.rst compares it with
+CK11 and CK12; the flow takes it from 2043152.
+
+CI9 ran ``.ci/run`` in a fresh clone of c996050 with an empty HOME, the first with the two levels' bench,
+coverage and mutant groups beside synthesis and placement (``make -j3 ci``). It passed in 938 s, beside
+two strip placements, the engine's tree stage and the CK13 studies, with the load average between 7 and 31
+on 15 cores.

@@ -146,7 +146,8 @@ On the 15-core machine, shared with other runs, RC13 took 41 minutes for the str
 and 34 for its sign-off, and the engine 102 minutes from its floorplan to its finished database. Release 1.1's `make signoff` took 96 minutes
 (RC10). CI (`.ci/run` in a fresh clone with an empty HOME) passed in 12 minutes 34 seconds on an idle
 machine (CI6, 1d84aaf), in 29 minutes 25 seconds on 9621b08 beside two engine routing runs (CI7) and in
-22 minutes 7 seconds on b7be216 beside one (CI8), so CI's 20 minutes is not shown on 2.0.
+22 minutes 7 seconds on b7be216 beside one (CI8). With the two levels' bench and mutant runs beside each
+other (`make -j3 ci`) it passed in 15 minutes 38 seconds on c996050 on a loaded machine (CI9).
 Build results go to `build/`, which may be a link to a cache folder; every stage runs again only when the
 content of its inputs changes.
 
