@@ -397,9 +397,10 @@ signoff-engine: gds-engine supply-sources-check signoff-strip
 check-cells-final:
 	$(PYTHON) flow/library/check_cells.py build/hazard_strip/final.odb build/hazard_engine/final.odb
 
-# Both levels from a clean checkout: built, signed off, checked and handed off
+# Both levels from a clean checkout: built, signed off, checked and handed off. Every check runs even when
+# an earlier one fails (-k), and the target still fails if any did.
 signoff: signoff-strip signoff-engine
-	$(MAKE) check-cells-final project-checks flat-timing-annotation-fails handoff check-supply-access \
+	$(MAKE) -k check-cells-final project-checks flat-timing-annotation-fails handoff check-supply-access \
 	  check-abstract check-clock-rule-all antenna-strict antenna-nets antenna-nets-fails clock-report
 
 include flow/views.mk
