@@ -90,6 +90,44 @@ if {$resize_only} {
 # every buffer so added costs a reroute.
 repair_design -slew_margin 10 -cap_margin 10
 
+# Drivers still over a limit
+# In the last round a buffer that still drives a pin over its load or slew limit is upsized in place.
+# repair_design left place3985, a sg13g2_buf_1 with 790 um of wire to a strip pin, at 0.30 pF against
+# 0.30 pF (sign-off read 303.7 fF). Other drivers are listed only.
+if {$resize_only} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -max_slew -violators
+  set violators [sta::redirect_string_end]
+  set upsize {sg13g2_buf_1 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8}
+  set upsized [dict create]
+  foreach line [split $violators "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      puts "eco: $name over a limit, no driving cell"
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![dict exists $upsize $master]} {
+      puts "eco: $name over a limit, driven by [get_full_name $cell] ($master), not upsized"
+      continue
+    }
+    if {[dict exists $upsized [get_full_name $cell]]} {
+      continue
+    }
+    replace_cell $cell [lindex [get_lib_cells */[dict get $upsize $master]] 0]
+    dict set upsized [get_full_name $cell] 1
+    puts "eco: $name over a limit, [get_full_name $cell] $master upsized to [dict get $upsize $master]"
+  }
+}
+
 # Clock leaves
 # repair_design leaves the clock tree alone. A leaf whose register pins see more than 0.2 ns of slew at the
 # slow corner, about 135 ps at the typical corner, gets a second buffer beside its farther half: in SOE6 one
