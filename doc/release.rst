@@ -17,11 +17,14 @@ latency are unchanged. What changed:
   breakdown that chose them and doc/design_review.rst the review rows.
 - The engine's clock drives each strip's clock pin first and hangs its own regions off the strips' feeds
   (runs/engine_clock.rst). Each clock gate of the engine is copied for every cluster of up to eight of its
-  registers within 60 um, so that the region trees reach the copies as leaves. Every clock net at both
-  levels carries a double-spacing rule from the port to the leaves.
+  registers within 60 um, so that the region trees reach the copies as leaves, and a gate that drives more
+  than three registers, or registers over more than 60 um, drives them through one ``sg13g2_buf_4``, so
+  that the gated registers meet the clock slew limit. Every clock net at both levels carries a
+  double-spacing rule from the port to the leaves.
 - The engine's tie cells are shared, up to eight loads within 60 um to a tie.
 - Repair holds nets to sign-off's own slew, load and fanout limits with 30% margin at the route stage and
-  20% in the engine's ECO, in place of 1.1's blanket 0.85 ns.
+  10% in the engine's ECO, in place of 1.1's blanket 0.85 ns. The ECO's last round upsizes a buffer that
+  still drives a pin over a limit, and the ECO runs the detailed router only when a net lost its wires.
 - The route stage keeps the global routes of nets into memory inputs off Metal5, the grid stage runs the
   engine's TopMetal2 straps to the outline and the abstract is opened at their ends, so no ECO is needed.
 - Every stage reads one Liberty revision, the one that sign-off reads (doc/library.rst).

@@ -247,6 +247,41 @@ CK12 at the tree stage, 3,759 um2 more than CK11. A copy's clock pin toggles eve
 behind a gate toggles only in the cycles that the gate opens, so CK13 also adds less clock power than
 CK12. The flow takes CK13 (``clock_gate_buffer`` in ``flow/stages/clock_gates.tcl``) from 2043152.
 
+ECO rounds of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RC13's first ECO round split 97 gated leaves and rerouted 303 nets, and its detailed route started from
+17,526 violations and stalled at about 3,100: each rerouted net, most of them double-spaced clock nets
+among dense registers, brought some 55 violations into the router's first pass, as the finish stage's
+antenna rounds do on a smaller scale (31 nets, 1,699 violations). With CK13 no gated leaf needs a split,
+the ECO repairs at a 10% margin instead of 20%, and the router runs only when a net lost its wires. In
+RC14 (``make -j2 signoff`` in a clean clone, runs/runs.rst) the finished engine read -0.14 ns of setup
+(``u_stream_input/packet_phase[1]`` through three chained ``sg13g2_buf_1`` into ``dropped[2]``, launched
+in the west region and captured in channel 2) and +0.02 ns of hold, and the rounds gave:
+
+========= ========================================= =========== ========== ===================== ==========
+Round     Changes                                   Leaf splits Nets       Router, first pass    Setup/hold
+========= ========================================= =========== ========== ===================== ==========
+``7_eco`` 24 buffers (29 nets), 4 resized           5           76         5,557, clean in 18    +0.22/+0.04
+``8_eco`` 6 buffers (13 nets), 2 buffers upsized    3           27         2,371, clean in 8     +0.21/+0.05
+``9_eco`` 2 buffers (8 nets)                        1           6          2,356, clean in 5     +0.23/+0.05
+========= ========================================= =========== ========== ===================== ==========
+
+Router iterations are counted to the first with no violation; slacks are on the round's own extraction.
+The leaf splits are the tree builder's leaves in channels 1 and 2 and the east and west regions, with two
+to six registers and 0.21 to 0.45 ns of slew at slow, not gated leaves. After the second round, sign-off
+still found ``net3917``, a strip configuration net of 1,950 um from a ``sg13g2_buf_2`` to strips 0 to 2,
+3% over its load and slew limits, so the flow has a third round from 0fc487f.
+
+Open items
+----------
+
+* The ECO still reroutes clock nets: nine leaf splits over three rounds in RC14, against the plan's tree
+  that needs none. Their registers sit far from their leaf buffer; the tree stage does not check the
+  leaves' slew on the double-spaced wires.
+* The region means that RC14's third ECO round reported on the second round's extraction run from 3.570
+  ns (strip 0) to 3.809 ns (channel 2) at slow, a span of 0.239 ns against the aim of 0.10 ns (1.1:
+  0.30 ns).
 * The span of 0.106 ns misses the 0.10 ns aim. Channel 1 and the strips came out 0.06 to 0.10 ns earlier
   than the tree stage's estimate, channel 2 and the east region 0.12 to 0.17 ns earlier, so the wire
   figures are now pessimistic for the double-spaced nets.
