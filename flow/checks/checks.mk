@@ -275,3 +275,20 @@ check-clock-rule-all:
 	$(MAKE) --no-print-directory check-clock-rule CLOCK_RULE_ODB=build/hazard_strip/final.odb
 	$(MAKE) --no-print-directory check-clock-rule CLOCK_RULE_ODB=build/hazard_engine/final.odb
 	$(MAKE) --no-print-directory check-clock-rule-fails CLOCK_RULE_ODB=build/hazard_strip/final.odb
+
+# Chains of sg13g2_buf_1 on near-critical paths of the engine (a report), on the last ECO round's database
+# and extraction
+ENGINE_CHAIN_STAGE ?= 9_eco
+.PHONY: buffer-chains
+buffer-chains:
+	@mkdir -p $(CHECK_OUT)
+	env ODB=$(CURDIR)/build/hazard_engine/pnr/$(ENGINE_CHAIN_STAGE).odb \
+	  SPEF_SLOW=$(CURDIR)/build/hazard_engine/pnr/$(ENGINE_CHAIN_STAGE)_slow.spef \
+	  SPEF_FAST=$(CURDIR)/build/hazard_engine/pnr/$(ENGINE_CHAIN_STAGE)_fast.spef \
+	  STRIP_LIB_SLOW=$(CURDIR)/$(CHECK_STRIP_VIEWS)/hazard_strip_slow.lib \
+	  STRIP_LIB_FAST=$(CURDIR)/$(CHECK_STRIP_VIEWS)/hazard_strip_fast.lib \
+	  SDC=$(CURDIR)/flow/constraints/hazard_engine.sdc CHAIN_SLACK=0.5 \
+	  openroad -exit -no_init -threads $(THREADS) flow/report/buffer_chains.tcl > $(CHECK_OUT)/buffer_chains.log 2>&1 \
+	  || { tail -5 $(CHECK_OUT)/buffer_chains.log; exit 1; }
+	grep '^buffer_chains' $(CHECK_OUT)/buffer_chains.log
+
