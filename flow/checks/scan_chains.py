@@ -184,9 +184,12 @@ class Chains:
             self.loads.setdefault(right, []).append(("assign", left, "A", {"X": [left]}))
 
     def next_steps(self, net):
-        """The nearest SCD pins, block scan inputs or scan_out bits behind net, looking through buffers."""
+        """The nearest SCD pins, block scan inputs or scan_out bits behind net, looking through buffers.
+
+        Hold repair strings buffers on shift paths: in RC14 the engine's u_bist_collect/bist_fail reached its
+        next SCD pin through ten, so up to 64 are followed."""
         frontier = [net]
-        for depth in range(8):
+        for depth in range(64):
             found = []
             following = []
             for current in frontier:
