@@ -152,6 +152,9 @@ SF1   engine       study, finish    9621b08  +0.081         0.00      +0.056   .
 CK12  engine       tree stage       scratch  +0.39          0.00      +0.03    .        .      260,901       engine_clock
 CK13  engine       tree stage       scratch  +0.41          0.00      +0.03    .        .      251,129       engine_clock
 CI9   both         CI, fresh clone  c996050  .              .         .        .        .      .             .
+RC14  strip        make signoff     0ad4200  +1.396         0.00      +0.032   0        0      376,390       .
+SF2   engine       study, sign-off  2043152  +0.202         0.00      +0.054   .        .      .             .
+RC14  engine       make signoff     0fc487f  +0.231         0.00      +0.053   .        0      275,570       engine_clock
 CI8   both         CI, fresh clone  b7be216  .              .         .        .        .      .             .
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
 
@@ -340,3 +343,26 @@ CI9 ran ``.ci/run`` in a fresh clone of c996050 with an empty HOME, the first wi
 coverage and mutant groups beside synthesis and placement (``make -j3 ci``). It passed in 938 s, beside
 two strip placements, the engine's tree stage and the CK13 studies, with the load average between 7 and 31
 on 15 cores.
+
+RC14 is ``make -j2 signoff`` in a clean clone with an empty build folder, started on 0ad4200. The clone was
+taken on to 2043152 before the engine's tree stage ran (only the engine's tree-stage scripts and CI
+changed), so the engine used CK13. The strip gave SIGNOFF PASS twice with RC13's figures. The engine's
+ECO was stopped at its second round and the clone taken on to 68d634a (the last round's upsizing, which
+changes nothing in the first round; its stage ran again because its script changed) and started again;
+that run's engine sign-off failed electrical on one net (``net3917``, 616.6 fF on ``place3918`` against
+600, 2.544 ns of slew against 2.507) and was stopped after 29 groups. The clone was then taken on to
+0fc487f (a third ECO round), ``make eco-engine`` ran the third round, and the rest of the ``signoff``
+recipe ran by hand in the same order without a third strip sign-off: ``make gds-engine
+supply-sources-check``, ``signoff run signoff/hazard_engine.toml --record``, then ``make -k`` over the
+project checks. Engine verdict: SIGNOFF FAIL, 29 checks passed, failed: goals (cell area 275,570 um2
+against 257,000); power 214.33 mW. Project checks: cell list, four-state, flat timing (worst hold 0.009 ns
+at fast), hold share, macro hold, the flat-timing check's bad input, hand-off, supply access pass;
+scan-shift failed on a trace limit (fixed in 516b5d6, then PASS on RC14's databases), check-abstract
+failed (two engine pins moved) and the strip's clock-rule check failed (18 nets within spacing).
+antenna-strict, antenna-nets and clock-report had not finished when this was written.
+
+SF2 ran ``signoff run --only electrical,clocks,slack,power,goals`` on main's build of 2043152 (the same
+engine as RC14 to its second ECO round, without the upsizing): clocks passed (clock slew 143 ps at typical
+against 150), setup +0.202 and hold +0.054 ns, power 214.32 mW (clock 8.36 mW), electrical failed on
+``place3985`` (303.7 fF against 300), which led to the last round's upsizing.
+

@@ -26,13 +26,14 @@ release, and `git checkout 3238e27 && make signoff` rebuilds and signs it off (R
 rebuild: enable-driven clock gates on the register groups that load on few cycles, one Liberty revision,
 repair to sign-off's own limits, nets into memory inputs kept off Metal5, every clock net on a
 double-spacing rule, the engine's TopMetal2 straps run to the outline by the grid stage, the strip's
-outline held at 1.1's, the engine's clock gates copied for each cluster of eight registers, and shared tie
-cells. Run RC13, `make -j2 signoff` in a clean clone of 76a97b2 taken on to 9621b08, gave **SIGNOFF PASS**
-for the strip with signoff/hazard_strip.toml (29 checks, the same figures as RC12), and `signoff run
---release` passed on RC12's identical strip (RV1, 30 checks). RC13's engine was routed and finished with no
-router violation, but its first ECO round did not converge in the time left (see Open items), so the
-engine has no sign-off. Study SF1 ran sign-off on RC13's engine as finished, without the ECO; its figures
-stand in the table marked as such. The strip figures below are RC13's.
+outline held at 1.1's, the engine's clock gates copied for each cluster of eight registers with a leaf
+buffer below every gate of more than three, and shared tie cells. Run RC14, `make -j2 signoff` in a clean
+clone of 0ad4200 taken on to 0fc487f (runs/runs.rst says how), gave **SIGNOFF PASS** for the strip (29
+checks, RC13's figures) and, for the engine, **SIGNOFF FAIL with every check passed but the cell-area
+goal** (29 passed: DRC, LVS, timing, electrical, clocks, IR, power, equivalence, gate-level simulation,
+mutants). signoff/pending now lists that goal; no sign-off run has read it yet.
+Three project checks fail on RC14 (see Open items): the engine abstract's `scan_enable` and `test_mode`
+pins, the strip's clock-rule spacing, and (before 516b5d6's trace fix) the scan-shift trace.
 
 The configurations hold each level to the locked limits and to the release's own goals: the engine's power at
 most 220.0 mW, 5% below 1.1, and its own cell area at most 257,000 um2, the area 1.1 had before its route
@@ -41,10 +42,10 @@ in the engine.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | strip +1.396 ns (2.0, sign-off, extracted); engine +1.833 ns (1.1) | RC13, RC7 |
-| hold, fast corner, 50 ps uncertainty | met | strip +0.032 ns (2.0, `scan_in[7]` into `u_column_sums/read_word[37]`, 30 ps below 1.1's +0.062); engine +0.067 ns (1.1) | RC13, RC7 |
-| power on the workload, typical | strip at most 52.35 mW, engine at most 220.0 mW (goals) | strip 50.51 mW (1.1: 52.35); engine 214.16 mW at the finish stage, before its ECO, not signed off (1.1: 231.7 mW) | RC13, SF1, RC7 |
-| standard-cell area | strip at most 381,557 um2, engine at most 257,000 um2 (goals) | strip 376,390 um2; engine 270,928 um2 at the finish stage, goal missed (1.1: 288,889 um2) | RC13, SF1, RC7 |
+| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | strip +1.396 ns; engine +0.231 ns (2.0, sign-off, extracted; 1.1: +1.833) | RC14, RC7 |
+| hold, fast corner, 50 ps uncertainty | met | strip +0.032 ns (2.0, `scan_in[7]` into `u_column_sums/read_word[37]`, 30 ps below 1.1's +0.062); engine +0.053 ns (2.0; 1.1: +0.067) | RC14, RC7 |
+| power on the workload, typical | strip at most 52.35 mW, engine at most 220.0 mW (goals) | strip 50.51 mW (1.1: 52.35); engine 214.33 mW, goal met (1.1: 231.7 mW) | RC14, RC7 |
+| standard-cell area | strip at most 381,557 um2, engine at most 257,000 um2 (goals) | strip 376,390 um2; engine 275,570 um2, goal missed, listed in signoff/pending (1.1: 288,889 um2) | RC14, RC7 |
 | strip outline | 2,251.7 x 767.3 um, as 1.1 | 1,727,804 um2 die, as 1.1 | RC13 |
 | latency, frame period | 2,380 cycles, 82,600 cycles at most | 1,912 and 81,032 cycles, as 1.1 | RC13 |
 | coverage | 90% lines and branches | strip 99.7% and 99.2%, engine 99.8% and 98.9% | CI6 |
@@ -63,27 +64,26 @@ runs/clock_regions_*.txt, and the pictures in doc/images.
 
 ## Open items
 
-- The engine of 2.0 is not signed off. Its tree stage now closes (CK11, runs/engine_clock.rst): each clock
-  gate is copied for every cluster of up to eight registers within 60 um, and the lane pipeline's settings and
-  site-data stages are gated in slices, each on its own compare, so that hold repair starts from -0.531 ns at
-  140 endpoints instead of RC12's -1.436 ns at 744. RC13's engine then routed and finished with no router
-  violation (setup +0.08 ns, hold +0.05 ns at the finish stage's extraction). The first ECO round
-  (`engine_eco.tcl`, the route stage's repair on the extracted routes) splits 98 clock leaves, most of them
-  behind gate copies, and reroutes 324 nets, but its detailed route started from 19,585 violations and still
-  had 3,173 after five iterations and 80 minutes on the same design without shared ties (RC13's own round:
-  17,526, then 3,091 after three iterations and about 70 minutes); the cause was not found. The engine's
-  release run, views, hand-off, clock report, flat timing and the project's checks at the engine were
-  therefore not run on 2.0, and its power and area goals are judged only by SF1.
-- SF1 (sign-off on RC13's finished engine, without the ECO) shows what the ECO must mend and what it
-  cannot: 578 of 2,447 register clock pins over the 150 ps clock slew limit at the typical corner (worst
-  196 ps, at a slice gate's register), since one `sg13g2_slgcp_1` drives up to eight registers and 730
-  gated clock pins read over 0.2 ns at slow at the tree stage; seven
-  pins over the slew limit and five over their load limit at slow. The ECO splits such leaves with a buffer,
-  but the fix belongs in the tree stage: copies of at most four registers within 30 um left no gated
-  clock pin over 0.2 ns at slow in CK12, for 13,500 um2 more cells, and were not routed. The engine's
-  own cell area is 270,928 um2 at the finish stage against the goal of 257,000 (gates 16,700, hold
-  buffers 8,800, repair buffers 17,700), and its power 214.16 mW against the goal of 220.0 (runs/power.rst). Setup read +0.081 ns and hold
-  +0.056 ns, and DRC, LVS, equivalence, gate-level simulation and IR drop passed.
+- The engine's own cell area is 275,570 um2 in RC14 against the goal of 257,000 (signoff/pending gives
+  the cause and the three attempts): the clock gates that took its own logic from 22.3 to 12.1 mW cost
+  20,566 um2, and registers (155,445 um2) are 1.1's.
+- The engine abstract of RC14 moves two pins against 1.1 (`make check-abstract`): `scan_enable` from
+  x = 1,134.72 to 1,188.48 um and `test_mode` from 1,188.48 to 1,187.52 um on the north edge. The
+  floorplan places these pins with `place_pins` inside a region, and 2.0's netlist moved its choice; they
+  must be placed at 1.1's coordinates, which needs the engine rebuilt from its floorplan. 2.0 is not a
+  drop-in until then.
+- `make scan-shift` failed on RC14: the chain trace looked through at most eight buffers, and hold repair
+  strung ten on `u_bist_collect/bist_fail`'s shift path. With 516b5d6 it follows 64, and on RC14's
+  databases every chain then shifts in order (chains of 1,961 and 1,962 flops); the cut-chain case is still
+  rejected.
+- The engine's ECO still splits nine clock leaves of the tree builder over its three rounds, and the region
+  means span 0.239 ns at slow against the aim of 0.10 ns (runs/engine_clock.rst). Its worst setup path
+  runs through a five-deep chain of `sg13g2_buf_1` on `u_config_decoder`'s bank-gate enable, which fans
+  out to 414 gate copies (`make buffer-chains`: seven links under 0.5 ns of slack in RC14), and the strip
+  configuration nets to three strips (up to 1,950 um) are driven by small placement buffers, which the
+  ECO's rounds mend one at a time.
+- RC14's `antenna-strict`, `antenna-nets` and `clock-report` were still running when this was written, and
+  `signoff run --release` was not run on 2.0's engine.
 - Mutant scores fell below 1.1's in control logic at both levels (strip 16 of 20, engine 16 of 20 by the
   bench alone in SF1, where the slice RTL moved the draw; 1.1: 18 and 19). The survivors lie in the site list,
   the hazard score, memory pins and the output framer's `beat_column` reset, none in a gated group, and
@@ -91,7 +91,7 @@ runs/clock_regions_*.txt, and the pictures in doc/images.
 - In RC12's strip, three nets into memory inputs still carry a short Metal5 jog that the detailed router
   took off their Metal3 guides. The strict antenna deck gives no marker on RC12's strip GDS (AN8, 30 gate
   shapes listed at 150 or more); the kit's deck was not run on it.
-- The clock-rule check finds every clock net of RC12's strip on its rule, but 20 of them with a signal
+- The clock-rule check finds every clock net of RC14's strip on its rule, but 18 of them (RC12: 20) with a signal
   wire on Metal2 0.26 to 0.275 um away over a few microns, against the rule's 0.42 um (CR1, for example
   ``clknet_leaf_251_clk_regs`` beside ``u_minimum_filter/_1439_``, 8 um of run). The detailed router left
   these; sign-off's router check passed.
@@ -139,7 +139,7 @@ hand-off GDS files (`make antenna-strict`), names the nets of the strip's gates 
 (`make antenna-nets`, runs/antenna_nets_2_0.txt), and writes the clock-region report (`make clock-report`,
 runs/clock_regions_*.txt). Other targets: `make synth-strip`, `make place-strip`, `make handoff`,
 `make images`, `make images-edge` for the picture of the engine's west edge, `make pin-tables`,
-`make power-study` (runs/power.rst), and `make lockstep` with `make lockstep-fails`, which run the bench
+`make power-study` (runs/power.rst), `make buffer-chains` (chains of `sg13g2_buf_1` on the engine's near-critical paths), and `make lockstep` with `make lockstep-fails`, which run the bench
 with release 1.1's RTL beside the current RTL and compare them every cycle.
 
 On the 15-core machine, shared with other runs, RC13 took 41 minutes for the strip from synthesis to its GDS
