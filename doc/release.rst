@@ -32,21 +32,20 @@ latency are unchanged. What changed:
 What was run
 ~~~~~~~~~~~~
 
-RC13, ``make -j2 signoff`` in a clean clone with an empty build folder, started on 76a97b2 and was taken on
-to 9621b08, which changed only the order of the sign-off targets, so every stage kept its result. It gave
-SIGNOFF PASS for the strip (29 checks; power 50.51 mW, cell area 376,390 um2, setup +1.396 ns, hold
-+0.032 ns, as RC12), routed and finished the engine with no router violation, and was still in the engine's
-first ECO round when this was written. RV1 ran ``signoff run --release`` on RC12's strip, which RC13
-repeated figure for figure: SIGNOFF PASS, 30 checks. SF1 ran sign-off on RC13's finished engine without the
-ECO, as a study. LS1 and LS3 (``make lockstep``) ran the bench with 1.1's RTL beside the new RTL: no
-mismatch in the workload, reset and memory_fault cases. CI7 passed on 9621b08 in 29 minutes 25 seconds on a
-loaded machine.
+RC14, ``make -j2 signoff`` in a clean clone with an empty build folder, started on 0ad4200 and taken on to
+0fc487f as runs/runs.rst describes. It gave SIGNOFF PASS for the strip (29 checks; power 50.51 mW, cell
+area 376,390 um2, setup +1.396 ns, hold +0.032 ns, as RC12 and RC13) and, for the engine, 29 passed checks
+with the cell-area goal failed: power 214.33 mW (goal 220.0; 1.1: 231.7), cell area 275,570 um2 (goal
+257,000; 1.1: 288,889), setup +0.231 ns, hold +0.053 ns, clock slew 143 ps at typical. signoff/pending
+lists the area goal since 516b5d6; no run has read it yet. The engine abstract moves ``scan_enable`` and
+``test_mode`` against 1.1 (``make check-abstract`` fails), so RC14's engine is not a drop-in. RV1 ran
+``signoff run --release`` on RC12's strip: SIGNOFF PASS, 30 checks. LS1 and LS3 (``make lockstep``) ran
+the bench with 1.1's RTL beside the new RTL: no mismatch. CI9 passed on c996050 in 938 s.
 
 Figures
 ~~~~~~~
 
-The strip's are in the README and runs/power.rst. The engine has no signed-off figure; SF1's are in the
-README and runs/power.rst as a study. The strip's margins at every mode and corner, from RC13's sign-off,
+The strip's and the engine's are in the README (RC14); runs/power.rst holds SF1's split of the engine's power. The strip's margins at every mode and corner, from RC13's sign-off,
 stand beside 1.1's where 1.1's record has them (runs/paths, the binding corners only). Slacks in ns:
 
 =====  ======  ================  =============  ===============  ============
@@ -67,7 +66,7 @@ not traced further.
 Open items
 ~~~~~~~~~~
 
-Each is in the README with its reason and record; the first is the engine's ECO round.
+Each is in the README with its reason and record; the first are the engine's area goal and its two moved pins.
 
 Release 1.1
 -----------
