@@ -82,8 +82,11 @@ runs/clock_regions_*.txt, and the pictures in doc/images.
   out to 414 gate copies (`make buffer-chains`: seven links under 0.5 ns of slack in RC14), and the strip
   configuration nets to three strips (up to 1,950 um) are driven by small placement buffers, which the
   ECO's rounds mend one at a time.
-- RC14's `antenna-strict`, `antenna-nets` and `clock-report` were still running when this was written, and
-  `signoff run --release` was not run on 2.0's engine.
+- On RC14 the strict and the kit's antenna decks give no marker at either level (`make antenna-strict`;
+  30 strip gate shapes at 150 or more), but `make antenna-nets` fails: four of the 30 gates trace to both
+  ports' `BIST_ADDR` pins of a two-port memory, which the trace takes as no single pin, so
+  runs/antenna_nets_2_0.txt was not written. `make clock-report` wrote runs/clock_regions_*.txt from RC14:
+  region means 3.571 to 3.810 ns at slow. `signoff run --release` was not run on 2.0's engine.
 - Mutant scores fell below 1.1's in control logic at both levels (strip 16 of 20, engine 16 of 20 by the
   bench alone in SF1, where the slice RTL moved the draw; 1.1: 18 and 19). The survivors lie in the site list,
   the hazard score, memory pins and the output framer's `beat_column` reset, none in a gated group, and
