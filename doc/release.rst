@@ -37,7 +37,8 @@ RC14, ``make -j2 signoff`` in a clean clone with an empty build folder, started 
 area 376,390 um2, setup +1.396 ns, hold +0.032 ns, as RC12 and RC13) and, for the engine, 29 passed checks
 with the cell-area goal failed: power 214.33 mW (goal 220.0; 1.1: 231.7), cell area 275,570 um2 (goal
 257,000; 1.1: 288,889), setup +0.231 ns, hold +0.053 ns, clock slew 143 ps at typical. signoff/pending
-lists the area goal since 516b5d6; no run has read it yet. The engine abstract moves ``scan_enable`` and
+lists the area goal since 516b5d6, and with it the engine's sign-off on RC14's databases read SIGNOFF OPEN
+(RC14b, 29 passed, open: goals). The engine abstract moves ``scan_enable`` and
 ``test_mode`` against 1.1 (``make check-abstract`` fails), so RC14's engine is not a drop-in. RV1 ran
 ``signoff run --release`` on RC12's strip: SIGNOFF PASS, 30 checks. LS1 and LS3 (``make lockstep``) ran
 the bench with 1.1's RTL beside the new RTL: no mismatch. CI9 passed on c996050 in 938 s.

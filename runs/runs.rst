@@ -155,6 +155,7 @@ CI9   both         CI, fresh clone  c996050  .              .         .        .
 RC14  strip        make signoff     0ad4200  +1.396         0.00      +0.032   0        0      376,390       .
 SF2   engine       study, sign-off  2043152  +0.202         0.00      +0.054   .        .      .             .
 RC14  engine       make signoff     0fc487f  +0.231         0.00      +0.053   .        0      275,570       engine_clock
+RC14b engine       sign-off         57e7b56  +0.231         0.00      +0.053   .        0      275,570       .
 CI8   both         CI, fresh clone  b7be216  .              .         .        .        .      .             .
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
 
@@ -365,4 +366,9 @@ SF2 ran ``signoff run --only electrical,clocks,slack,power,goals`` on main's bui
 engine as RC14 to its second ECO round, without the upsizing): clocks passed (clock slew 143 ps at typical
 against 150), setup +0.202 and hold +0.054 ns, power 214.32 mW (clock 8.36 mW), electrical failed on
 ``place3985`` (303.7 fF against 300), which led to the last round's upsizing.
+
+RC14b ran ``signoff run signoff/hazard_engine.toml --record`` again in RC14's clone at 57e7b56, whose
+signoff/pending lists the engine's cell-area goal, on RC14's unchanged databases: SIGNOFF OPEN, 29 checks
+passed, open: goals, with RC14's figures. RC14's antenna-strict passed both decks at both levels,
+antenna-nets failed (four gates on two-port BIST_ADDR pins), and clock-report wrote runs/clock_regions_*.txt.
 

@@ -31,7 +31,7 @@ buffer below every gate of more than three, and shared tie cells. Run RC14, `mak
 clone of 0ad4200 taken on to 0fc487f (runs/runs.rst says how), gave **SIGNOFF PASS** for the strip (29
 checks, RC13's figures) and, for the engine, **SIGNOFF FAIL with every check passed but the cell-area
 goal** (29 passed: DRC, LVS, timing, electrical, clocks, IR, power, equivalence, gate-level simulation,
-mutants). signoff/pending now lists that goal; no sign-off run has read it yet.
+mutants). With signoff/pending listing that goal, the engine's sign-off on RC14's databases at 57e7b56 read **SIGNOFF OPEN** (29 passed, open: goals; run RC14b).
 Three project checks fail on RC14 (see Open items): the engine abstract's `scan_enable` and `test_mode`
 pins, the strip's clock-rule spacing, and (before 516b5d6's trace fix) the scan-shift trace.
 
