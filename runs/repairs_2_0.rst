@@ -74,7 +74,7 @@ Mutants
 -------
 
 The list_places case, added for the survivors of the held-entry RTL, kills three of them. By the bench
-alone on 3bdc1e9 (M5), against the same groups on 58c3e53 before the case:
+alone on 3bdc1e9 (M10), against the same groups on 58c3e53 before the case:
 
 ======= ============== ============== ==========================================================
 Level   All            Control        Survivors left
@@ -126,7 +126,7 @@ The grant is now decided at the edge that takes the request, so the pins of that
 bist_collect's flops within the cycle, and synthesis had put ``bist_start`` ahead of the sequencer's next
 state: nine gates, 1.23 ns without wires. 1078034 keeps the grant's register terms (idle next, not busy)
 as one net, and synthesis then gives five gates and 0.61 ns. The second ECO round was running when this
-was written, and the engine has not been laid out with 1078034. The bench and the mutant group pass on it (M6: engine 90.0%
+was written, and the engine has not been laid out with 1078034. The bench and the mutant group pass on it (M11: engine 90.0%
 all, 95.0% control, coverage 99.6% and 98.6%).
 
 Checks not run

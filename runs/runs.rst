@@ -162,13 +162,13 @@ S6    strip        synthesis, D=9   55fabd7  .              .         .        .
 RC15  strip        make signoff     2ab66fe  +0.560         0.00      +0.018   0        0      381,897       repairs_2_0
 S7    strip        synthesis, D=9   7a7a7e7  .              .         .        .        .      277,487       repairs_2_0
 RC16  strip        make signoff     7a7a7e7  +0.810         0.00      -0.019   0        0      379,230       repairs_2_0
-M5    both         mutants          3bdc1e9  .              .         .        .        .      .             repairs_2_0
+M10   both         mutants          3bdc1e9  .              .         .        .        .      .             repairs_2_0
 RC16  strip        ECO, sign-off    7ee9163  +0.811         0.00      +0.057   0        0      379,347       repairs_2_0
 RT1   engine       route, trial     26bcfa2  stopped        .         .        0        .      .             repairs_2_0
 CI10  both         CI, fresh clone  c0739ad  .              .         .        .        .      .             .
 RC16  engine       finish           26bcfa2  -1.95          .         +0.05    0        0      .             repairs_2_0
 RC16  engine       ECO round 1      26bcfa2  -1.32          -11.85    +0.05    .        .      .             repairs_2_0
-M6    engine       mutants          1078034  .              .         .        .        .      .             repairs_2_0
+M11   engine       mutants          1078034  .              .         .        .        .      .             repairs_2_0
 CI11  both         CI, fresh clone  a880c1a  .              .         .        .        .      .             .
 CI8   both         CI, fresh clone  b7be216  .              .         .        .        .      .             .
 ===== ============ ================ ======== ============== ========= ======== ======== ====== ============= =========
@@ -410,7 +410,7 @@ resized one cell, and the strip's sign-off gave SIGNOFF PASS (29 checks). The cl
 3bdc1e9 (the list_places case), and the strip's sign-off ran once more with ``--record`` on the same
 databases.
 
-M5 is the mutant group of both levels on 3bdc1e9 (``signoff run --only lock,design,bench,coverage,mutants``).
+M10 is the mutant group of both levels on 3bdc1e9 (``signoff run --only lock,design,bench,coverage,mutants``).
 
 RT1 ran the engine's route stage of 26bcfa2 by hand on RC16's engine tree database with a Metal2 reserve of
 0.5 in place of 0.3: the first global route ended with no overflow, and the incremental route after slew
@@ -422,7 +422,7 @@ stage: it passed in 382 s.
 RC16's engine rows are its finishing stage and its first ECO round on the extracted routes, in the make
 started on 26bcfa2; its second round was running, and its third round, views, stream and sign-off had not
 run, when this was written.
-M6 is the engine's mutant group on 1078034: the same scores and survivors as M5.
+M11 is the engine's mutant group on 1078034: the same scores and survivors as M10.
 
 CI11 ran ``.ci/run`` in a fresh clone of a880c1a with an empty HOME, beside RC16's engine ECO: it passed in
 372 s.

@@ -53,8 +53,8 @@ in the engine.
 | standard-cell area | strip at most 381,557 um2, engine at most 257,000 um2 (goals) | strip 379,347 um2 (without the repairs 376,390); engine 275,570 um2 without the repairs, goal missed, listed in signoff/pending (1.1: 288,889 um2) | RC16, RC14, RC7 |
 | strip outline | 2,251.7 x 767.3 um, as 1.1 | 1,727,804 um2 die, as 1.1 | RC13 |
 | latency, frame period | 2,380 cycles, 82,600 cycles at most | 1,912 and 81,032 cycles, as 1.1 | RC13 |
-| coverage | 90% lines and branches | strip 99.4% and 98.9%, engine 99.6% and 98.6% | RC16, M5 |
-| mutants | 85% all, 70% control logic; 2.0 at least 1.1's | strip 29 of 30 and 18 of 20 (1.1: 29, 18); engine 27 of 30 and 19 of 20 (1.1: 27, 19), by the bench alone | RC16, M5 |
+| coverage | 90% lines and branches | strip 99.4% and 98.9%, engine 99.6% and 98.6% | RC16, M10 |
+| mutants | 85% all, 70% control logic; 2.0 at least 1.1's | strip 29 of 30 and 18 of 20 (1.1: 29, 18); engine 27 of 30 and 19 of 20 (1.1: 27, 19), by the bench alone | RC16, M10 |
 
 Figures name the run in [runs/runs.rst](runs/runs.rst) that gave them. The records of release 2.0 are
 [runs/repairs_2_0.rst](runs/repairs_2_0.rst) (the three repairs, their tests and layout runs),
@@ -94,8 +94,11 @@ runs/clock_regions_*.txt, and the pictures in doc/images.
   `make check-abstract` has not run on an abstract of the new layout.
 - The strip's mutant survivors are the minimum filter's `fold_active` (5), whose extra fold cycles, read
   from the RTL, feed no flag (not proved), and the hazard score's `score_value` (98), seen only on
-  `score_tdata` while `score_tvalid` is low, which the documents leave open. The engine's two memory-pin
-  survivors (1 and 17) were not looked at.
+  `score_tdata` while `score_tvalid` is low, which the documents leave open. The engine's two survivors are
+  memory-pin mutants: 1 (address bit 4 of `u_strip2.u_score` inverted at the pin, so every word is read
+  from where it was written) and 17 (port A of `u_strip1.u_colsum1` enabled in every cycle, a read port
+  whose extra reads no row uses). runs/mutants.rst traces both (there as 1 and 16 of M8's draw); the RTL
+  they read through was not changed by the repairs. Judged equivalent by reading, not proved.
 - The strip list rule's own limit (design review NR-1): a blocked candidate near a held entry of equal score
   is dropped, and is lost when that entry is superseded later and the candidate is not near the entry that
   superseded it.
