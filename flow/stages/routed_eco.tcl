@@ -53,7 +53,11 @@ foreach net [$block getNets] {
     list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
   }]]
 }
-global_route -start_incremental
+# The engine's incremental routes allow a residue of overflow, as its route stage does, and leave it to the
+# detailed router: RC17's third round stopped at the end of its incremental route with GRT-0232, after
+# hold buffers and a split clock leaf in the west margin.
+set incremental_options [expr {$engine ? {-allow_congestion} : {}}]
+global_route -start_incremental {*}$incremental_options
 
 # Clock regions
 # The engine's tree stage balanced the regions on wire estimates taken from the extracted trunk. Their mean
@@ -268,7 +272,7 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "eco: $rerouted nets routed again"
-global_route -end_incremental
+global_route -end_incremental {*}$incremental_options
 
 # The detailed router runs only when a net lost its wires: on an unchanged database it would still
 # reassign every track.
