@@ -39,11 +39,13 @@ latency are unchanged, but for the three repairs at the head of this list. What 
 What was run
 ~~~~~~~~~~~~
 
-With the three repairs, RC16 (``make -j2 signoff`` in a clean clone of 7a7a7e7, taken on to 26bcfa2 as
-runs/runs.rst describes) gave SIGNOFF PASS for the strip: 29 checks, power 50.55 mW, cell area 379,347 um2,
-setup +0.811 ns, hold +0.057 ns. The engine was not laid out again with the repairs (README, Open items),
-and runs/repairs_2_0.rst gives the runs and tests of the repairs. The rest of this section is from before
-them.
+With the three repairs, RC17 (``make -j2 signoff`` in a clean clone of 55535f0) gave SIGNOFF PASS for the
+strip with RC16's figures: 29 checks, power 50.55 mW, cell area 379,347 um2, setup +0.811 ns, hold +0.057 ns.
+Its engine routed with no violation through its second ECO round, which read setup +0.01 ns and hold
+-0.02 ns on its own extraction; the third round stopped in its incremental route (GRT-0232) and was
+running again with 08b2092 when this was written, so the engine has no sign-off with the repairs (README,
+Open items; runs/runs.rst, RC17). runs/repairs_2_0.rst gives the runs and tests of the repairs. The rest of
+this section is from before them.
 
 RC14, ``make -j2 signoff`` in a clean clone with an empty build folder, started on 0ad4200 and taken on to
 0fc487f as runs/runs.rst describes. It gave SIGNOFF PASS for the strip (29 checks; power 50.51 mW, cell

@@ -2,7 +2,7 @@ Site list and memory-test repairs
 =================================
 
 Three faults of the RTL, present in release 1.1 and in 2.0 up to 55fabd7, were mended at both levels and
-laid out again in RC16. Each has a bench test that fails on 55fabd7's RTL and passes on the mended RTL.
+laid out again: the strip in RC16 and RC17, the engine in RC17 up to its last ECO round. Each has a bench test that fails on 55fabd7's RTL and passes on the mended RTL.
 
 Faults and tests
 ----------------
@@ -129,6 +129,26 @@ as one net, and synthesis then gives five gates and 0.61 ns. The second ECO roun
 was written, and the engine has not been laid out with 1078034. The bench and the mutant group pass on it (M11: engine 90.0%
 all, 95.0% control, coverage 99.6% and 98.6%).
 
+RC17 laid the engine out with 1078034 (runs/runs.rst gives its stages). The grant path no longer binds:
+after the first ECO round the worst path into bist_collect started at the stream controller's packet
+phase, not at ``bist_start``, and missed by 0.47 ns through a ``sg13g2_buf_1`` fanout buffer (1.22 ns)
+and a ``sg13g2_nand3_1`` on a long net (1.37 ns):
+
+.. code-block:: text
+
+   Startpoint: u_stream_input/packet_phase[7]$_DFF_PN0_
+   Endpoint: u_bist_collect/memory_test_busy$_DFFE_PN0P_
+      1.22    5.41 ^ fanout6222/X (sg13g2_buf_1)
+      1.37   10.03 v u_stream_input/_338_/Y (sg13g2_nand3_1)
+      ...    11.93 ^ u_bist_collect/memory_test_busy$_DFFE_PN0P_/D (sg13g2_sdfrbpq_1)
+            -0.47   slack (VIOLATED)
+
+The second round upsized that buffer to ``sg13g2_buf_4``, and on its extraction the five worst setup
+paths of the clock group all ended in the site merge's head (+0.01 to +0.21 ns). Hold missed by 0.02 ns
+at fast on one shift path into the decoder, which the third round repairs. That round stopped in its
+incremental route (GRT-0232) and ran again by hand with 08b2092; it had not ended when this was written,
+and the engine has no sign-off with the repairs.
+
 Checks not run
 --------------
 
@@ -136,4 +156,5 @@ On RC16's strip, ``make macro-hold`` passed (worst 0.288 ns at fast, 0.665 ns at
 four-state`` passed (617 cycles, no X or Z on a control output). ``make check-clock-rule`` on the strip
 failed with 8 clock nets within the rule's spacing of a signal wire (RC14: 18). Flat timing, scan shift,
 hold share, the antenna decks, the hand-off and the abstract comparison read the engine too and were not
-run, and neither was the engine's sign-off.
+run, and neither was the engine's sign-off. RC17's strip gave the same sign-off figures as RC16's; its
+project checks were not run, since they follow the engine's sign-off in ``make signoff``.

@@ -426,3 +426,30 @@ M11 is the engine's mutant group on 1078034: the same scores and survivors as M1
 
 CI11 ran ``.ci/run`` in a fresh clone of a880c1a with an empty HOME, beside RC16's engine ECO: it passed in
 372 s.
+
+RC17 is ``make -j2 signoff`` in a clean clone of 55535f0 (the RTL and flow of 1078034) with an empty build
+folder. Its first start was cut off with the machine at the engine's detailed route; the build folder was
+lost with it, and the same clone, taken on to 36c6714 (records only), started again with an empty build
+folder. The strip took 23 minutes from synthesis to its GDS and gave SIGNOFF PASS (29 checks) with RC16's
+figures, in both starts: power 50.553 mW, cell area 379,347 um2, setup +0.811 ns, hold +0.057 ns, wire
+1.0217e6 um, 16,550 synthesized cells; runs/signoff.csv holds them. The engine's route stage took 26
+minutes and ended with no router violation; its finished database (6_final) read setup -0.79 ns at slow, on
+the site merge's head compare from the lane pipeline's ``site_data_out`` in channel 2 to ``u_site_merge``
+in the east margin, and hold +0.05 ns. The first ECO round resized 14 cells on that path (+0.075 ns on
+its estimate) and routed 133 nets again, clean after 37 minutes, and read -0.47 ns on its own extraction,
+from ``u_stream_input/packet_phase[7]`` to ``u_bist_collect/memory_test_busy`` through a ``sg13g2_buf_1``
+fanout buffer (1.22 ns) and a ``sg13g2_nand3_1`` on a long net (1.37 ns). The second round added 15 cells
+(among them seven ``sg13g2_buf_8`` wire buffers at x = 277 to 292 um on nets that end at x = 300.84 um and
+run up to 1,600 um north to south) and routed 40 nets again; its detailed route started from 8,859 violations, spent up
+to 20 minutes at a time in one worker, had one violation left from its 32nd to its 44th iteration and none
+after its 45th; one antenna round (six nets) and its detailed route followed, and the round ended 171
+minutes after it started. On its own extraction it read setup +0.01 ns at slow (the site merge's head
+compare) and hold -0.02 ns at fast, on a shift path into the scan input of
+``u_config_decoder/cfg_roughness_threshold[42]``. The third round added four hold buffers and three
+repair buffers, split one clock leaf of the west margin (``clknet_leaf_41_clk_tap_west_clk_regs``, where
+the second round's global route had already dropped the double-spacing rule of one net to reduce
+congestion, GRT-0273), and stopped at the end of its incremental route with GRT-0232, which stopped the
+make. 08b2092 passes ``-allow_congestion`` to the engine's incremental ECO routes, as its route stage
+does. The clone was taken on to it and the third round's stage ran by hand on the second round's
+database, with the stage's own environment; the first two rounds were not run again with 08b2092's
+script, whose change at the engine is that option alone, on routes that had ended without overflow.

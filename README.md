@@ -32,13 +32,16 @@ outline by the grid stage, the strip's outline and the engine's pins held at 1.1
 gates copied for each cluster of eight registers with a leaf buffer below every gate of more than three,
 shared tie cells, and two ECO rounds on each level's routed database.
 
-Run RC16, `make -j2 signoff` in a clean clone of 7a7a7e7 taken on to 26bcfa2 (runs/runs.rst says how),
-gave **SIGNOFF PASS for the strip** (29 checks, on 3bdc1e9's bench: power 50.55 mW, cell area 379,347 um2,
-setup +0.811 ns, hold +0.057 ns). **The engine has not been laid out again with the repairs**: RC16's engine
-stopped twice on the strip's sign-off (RC15's area, RC16's first hold and slew) and once in its route
-stage (GRT-0232), and its rerun missed setup on the new memory-test grant path (see Open items). The
-engine's figures below are therefore RC14's, from 2.0 without the repairs, whose sign-off read **SIGNOFF
-OPEN** with the cell-area goal in signoff/pending (29 passed, open: goals; run RC14b).
+Run RC17, `make -j2 signoff` in a clean clone of 55535f0 (runs/runs.rst says how it went on), gave
+**SIGNOFF PASS for the strip** with RC16's figures (29 checks, on 3bdc1e9's bench: power 50.55 mW, cell
+area 379,347 um2, setup +0.811 ns, hold +0.057 ns). Its engine is the first layout of the engine with the
+three repairs: the route stage and the first two ECO rounds ended with no router violation, and the second
+round's own extraction read setup +0.01 ns and hold -0.02 ns. The third round, which repairs that hold miss,
+stopped in its incremental route (GRT-0232); 08b2092 lets the engine's incremental ECO routes leave a
+residue of overflow to the detailed router, and the round was running again by hand when this landed.
+**The engine has no sign-off with the repairs yet** (see Open items). The engine's figures below are
+therefore RC14's, from 2.0 without the repairs, whose sign-off read **SIGNOFF OPEN** with the cell-area
+goal in signoff/pending (29 passed, open: goals; run RC14b).
 
 The configurations hold each level to the locked limits and to the release's own goals: the engine's power at
 most 220.0 mW, 5% below 1.1, and its own cell area at most 257,000 um2, the area 1.1 had before its route
@@ -47,10 +50,10 @@ in the engine.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | strip +0.811 ns (2.0 with the repairs; the site list's update path binds); engine +0.231 ns (2.0 without the repairs; 1.1: +1.833) | RC16, RC14, RC7 |
-| hold, fast corner, 50 ps uncertainty | met | strip +0.057 ns (1.1: +0.062); engine +0.053 ns (2.0 without the repairs; 1.1: +0.067) | RC16, RC14, RC7 |
-| power on the workload, typical | strip at most 52.35 mW, engine at most 220.0 mW (goals) | strip 50.55 mW (1.1: 52.35); engine 214.33 mW without the repairs, goal met (1.1: 231.7 mW) | RC16, RC14, RC7 |
-| standard-cell area | strip at most 381,557 um2, engine at most 257,000 um2 (goals) | strip 379,347 um2 (without the repairs 376,390); engine 275,570 um2 without the repairs, goal missed, listed in signoff/pending (1.1: 288,889 um2) | RC16, RC14, RC7 |
+| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | strip +0.811 ns (2.0 with the repairs; the site list's update path binds); engine +0.231 ns (2.0 without the repairs; with them +0.01 ns on the second ECO round's extraction, not signed off; 1.1: +1.833) | RC17, RC14, RC7 |
+| hold, fast corner, 50 ps uncertainty | met | strip +0.057 ns (1.1: +0.062); engine +0.053 ns (2.0 without the repairs; with them -0.02 ns on the second ECO round's extraction, which the third round repairs; 1.1: +0.067) | RC17, RC14, RC7 |
+| power on the workload, typical | strip at most 52.35 mW, engine at most 220.0 mW (goals) | strip 50.55 mW (1.1: 52.35); engine 214.33 mW without the repairs, goal met (1.1: 231.7 mW) | RC17, RC14, RC7 |
+| standard-cell area | strip at most 381,557 um2, engine at most 257,000 um2 (goals) | strip 379,347 um2 (without the repairs 376,390); engine 275,570 um2 without the repairs, goal missed, listed in signoff/pending (1.1: 288,889 um2) | RC17, RC14, RC7 |
 | strip outline | 2,251.7 x 767.3 um, as 1.1 | 1,727,804 um2 die, as 1.1 | RC13 |
 | latency, frame period | 2,380 cycles, 82,600 cycles at most | 1,912 and 81,032 cycles, as 1.1 | RC13 |
 | coverage | 90% lines and branches | strip 99.4% and 98.9%, engine 99.6% and 98.6% | RC16, M10 |
@@ -70,17 +73,20 @@ runs/clock_regions_*.txt, and the pictures in doc/images.
 
 ## Open items
 
-- The engine has not been laid out again with the three repairs, so 2.0 with them has no engine sign-off,
-  no hand-off folder and no project checks at the engine level. In RC16 its route stage stopped in the
-  incremental route after repair (GRT-0232, one Metal3 edge over at the west mouth of channel 1), and with
-  26bcfa2 (Metal3 reserve 0.4, and -allow_congestion on the incremental routes' start) it routed with no
-  overflow and no DRC marker. Its finished database missed setup by 1.95 ns, and after its first ECO
-  round by 1.32 ns on the memory-test grant, from `bist_start` into bist_collect's flops, nine gates
-  deep, since the grant is now decided at the request's edge (runs/repairs_2_0.rst). 1078034 keeps the
-  grant's register terms as one net (five gates and 0.61 ns without wires, against nine and 1.23); the
-  layout has not run with it, and RC16's ECO rounds were still running when this landed. A trial of that stage with a Metal2 reserve of 0.5 (RT1) stopped at the end of
-  the same incremental route (GRT-0116), so the allowance at the start does not cover the end; since
-  499ed53 the hook passes it to both, which RC16 did not run.
+- The engine has no sign-off with the three repairs, and so no hand-off folder and no project checks at
+  the engine level. In RC17 its route stage and its first two ECO rounds routed with no violation; the
+  second round's extraction read setup +0.01 ns (the site merge's head compare from channel 2 to the east
+  margin) and hold -0.02 ns at fast (a shift path into `u_config_decoder`). The second round's detailed
+  route took 171 minutes on 40 rerouted nets, among them long nets at x = 277 to 301 um with new wire
+  buffers, and its global route dropped a clock net's double-spacing rule in the west margin to reduce
+  congestion. The third round stopped at the end of its incremental route there (GRT-0232). 08b2092 passes
+  `-allow_congestion` to the engine's incremental ECO routes, as its route stage does; the third round was
+  running again by hand on the second round's database when this landed, and the first two rounds were
+  not run again with that script (runs/runs.rst, RC17). In RC16 the memory-test grant from `bist_start`
+  missed by 1.32 ns after the first round (runs/repairs_2_0.rst). After RC17's first round the worst path
+  ran into bist_collect at -0.47 ns from `u_stream_input/packet_phase[7]`, through an overloaded fanout
+  buffer; after the second, the five worst setup paths of the clock group all end in the site merge's
+  head (+0.01 to +0.21 ns).
 - On RC16's strip, `make macro-hold` (worst 0.288 ns at fast) and `make four-state` (617 cycles, no X or Z)
   pass, and the clock-rule check fails with 8 clock nets that have a signal wire within the rule's spacing
   (RC14: 18). Flat timing, scan shift, hold share, the antenna decks and the abstract comparison read the
@@ -174,7 +180,9 @@ candidate streams through site_list against the model), `make buffer-chains` (ch
 with release 1.1's RTL beside the current RTL and compare them every cycle.
 
 On the 15-core machine, RC16 took 15 minutes for the strip from synthesis to its GDS and 23 to 26 for
-its sign-off. Shared with other runs, RC13 took 41 minutes for the strip from synthesis to its GDS
+its sign-off. Alone on the machine, RC17 took 23 minutes for the strip from synthesis to its GDS and 18 for
+its sign-off, the engine 38 minutes from its floorplan to its finished database, and the engine's first
+and second ECO rounds 37 and 171 minutes. Shared with other runs, RC13 took 41 minutes for the strip from synthesis to its GDS
 and 34 for its sign-off, and the engine 102 minutes from its floorplan to its finished database. Release 1.1's `make signoff` took 96 minutes
 (RC10). CI (`.ci/run` in a fresh clone with an empty HOME) passed in 12 minutes 34 seconds on an idle
 machine (CI6, 1d84aaf), in 29 minutes 25 seconds on 9621b08 beside two engine routing runs (CI7) and in
