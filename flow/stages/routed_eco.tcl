@@ -55,7 +55,9 @@ foreach net [$block getNets] {
 }
 # The engine's incremental routes allow a residue of overflow, as its route stage does, and leave it to the
 # detailed router: RC17's third round stopped at the end of its incremental route with GRT-0232, after
-# hold buffers and a split clock leaf in the west margin.
+# hold buffers and a split clock leaf in the west margin. The antenna repair's own incremental route
+# allows it too: without that, its guides are marked congested and the detailed router refuses them
+# (DRT-0352, RC17's third round run again with the allowance on the ECO's routes alone).
 set incremental_options [expr {$engine ? {-allow_congestion} : {}}]
 global_route -start_incremental {*}$incremental_options
 
@@ -282,7 +284,7 @@ if {$rerouted > 0 || $added > 0 || $resized > 0} {
 
   # Antennas on the new routes
   while {[check_antennas] > 0 && $round < 5} {
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20 {*}$incremental_options
     detailed_route -output_drc $out/${to}_drc.rpt -save_guide_updates -verbose 1
     incr round
   }
