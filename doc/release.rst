@@ -43,7 +43,7 @@ With the three repairs, RC17 (``make -j2 signoff`` in a clean clone of 55535f0) 
 strip with RC16's figures: 29 checks, power 50.55 mW, cell area 379,347 um2, setup +0.811 ns, hold +0.057 ns.
 Its engine routed with no violation through its second ECO round, which read setup +0.01 ns and hold
 -0.02 ns on its own extraction; the third round stopped in its incremental route (GRT-0232) and was
-running again with 08b2092 when this was written, so the engine has no sign-off with the repairs (README,
+running again with 08b2092 and 458c6f8 when this was written, so the engine has no sign-off with the repairs (README,
 Open items; runs/runs.rst, RC17). runs/repairs_2_0.rst gives the runs and tests of the repairs. The rest of
 this section is from before them.
 

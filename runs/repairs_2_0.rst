@@ -146,7 +146,8 @@ and a ``sg13g2_nand3_1`` on a long net (1.37 ns):
 The second round upsized that buffer to ``sg13g2_buf_4``, and on its extraction the five worst setup
 paths of the clock group all ended in the site merge's head (+0.01 to +0.21 ns). Hold missed by 0.02 ns
 at fast on one shift path into the decoder, which the third round repairs. That round stopped in its
-incremental route (GRT-0232) and ran again by hand with 08b2092; it had not ended when this was written,
+incremental route (GRT-0232) and ran again by hand with 08b2092 and 458c6f8; it had not ended when this
+was written,
 and the engine has no sign-off with the repairs.
 
 Checks not run

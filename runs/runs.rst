@@ -452,4 +452,11 @@ congestion, GRT-0273), and stopped at the end of its incremental route with GRT-
 make. 08b2092 passes ``-allow_congestion`` to the engine's incremental ECO routes, as its route stage
 does. The clone was taken on to it and the third round's stage ran by hand on the second round's
 database, with the stage's own environment; the first two rounds were not run again with 08b2092's
-script, whose change at the engine is that option alone, on routes that had ended without overflow.
+script, whose change at the engine is that option alone, on routes that had ended without overflow. That
+run's incremental route ended at once, and its detailed route had no violation after eight iterations
+(32 minutes); the one antenna diode that followed then stopped it in the next detailed route with
+DRT-0352 (input route guides are congested), since ``repair_antennas`` routes incrementally on its own
+without the allowance. 458c6f8 gives it the same option, and the stage ran by hand once more.
+
+CI12 ran ``.ci/run`` in a fresh clone of 1a677a8 with an empty HOME, beside RC17's third ECO round: it
+passed in 438 s.

@@ -37,8 +37,9 @@ Run RC17, `make -j2 signoff` in a clean clone of 55535f0 (runs/runs.rst says how
 area 379,347 um2, setup +0.811 ns, hold +0.057 ns). Its engine is the first layout of the engine with the
 three repairs: the route stage and the first two ECO rounds ended with no router violation, and the second
 round's own extraction read setup +0.01 ns and hold -0.02 ns. The third round, which repairs that hold miss,
-stopped in its incremental route (GRT-0232); 08b2092 lets the engine's incremental ECO routes leave a
-residue of overflow to the detailed router, and the round was running again by hand when this landed.
+stopped in its incremental route (GRT-0232); 08b2092 and 458c6f8 let the engine's incremental ECO routes,
+the antenna repair's included, leave a residue of overflow to the detailed router, and the round was
+running again by hand when this landed.
 **The engine has no sign-off with the repairs yet** (see Open items). The engine's figures below are
 therefore RC14's, from 2.0 without the repairs, whose sign-off read **SIGNOFF OPEN** with the cell-area
 goal in signoff/pending (29 passed, open: goals; run RC14b).
@@ -80,8 +81,9 @@ runs/clock_regions_*.txt, and the pictures in doc/images.
   route took 171 minutes on 40 rerouted nets, among them long nets at x = 277 to 301 um with new wire
   buffers, and its global route dropped a clock net's double-spacing rule in the west margin to reduce
   congestion. The third round stopped at the end of its incremental route there (GRT-0232). 08b2092 passes
-  `-allow_congestion` to the engine's incremental ECO routes, as its route stage does; the third round was
-  running again by hand on the second round's database when this landed, and the first two rounds were
+  `-allow_congestion` to the engine's incremental ECO routes, as its route stage does, and 458c6f8 to the
+  antenna repair's (run by hand with 08b2092, the round routed clean and then stopped with DRT-0352 after
+  one diode); the third round was running again by hand on the second round's database when this landed, and the first two rounds were
   not run again with that script (runs/runs.rst, RC17). In RC16 the memory-test grant from `bist_start`
   missed by 1.32 ns after the first round (runs/repairs_2_0.rst). After RC17's first round the worst path
   ran into bist_collect at -0.47 ns from `u_stream_input/packet_phase[7]`, through an overloaded fanout
@@ -189,7 +191,8 @@ machine (CI6, 1d84aaf), in 29 minutes 25 seconds on 9621b08 beside two engine ro
 22 minutes 7 seconds on b7be216 beside one (CI8). With the two levels' bench and mutant runs beside each
 other (`make -j3 ci`) it passed in 15 minutes 38 seconds on c996050 on a loaded machine (CI9), and in
 6 minutes 22 seconds on c0739ad beside one engine routing run (CI10); `.ci/run` with an empty HOME passed
-in 6 minutes 12 seconds on a880c1a (CI11).
+in 6 minutes 12 seconds on a880c1a (CI11) and in 7 minutes 18 seconds on 1a677a8 beside an engine ECO
+round (CI12).
 Build results go to `build/`, which may be a link to a cache folder; every stage runs again only when the
 content of its inputs changes.
 
