@@ -2,7 +2,8 @@ Site list and memory-test repairs
 =================================
 
 Three faults of the RTL, present in release 1.1 and in 2.0 up to 55fabd7, were mended at both levels and
-laid out again: the strip in RC16 and RC17, the engine in RC17 up to its last ECO round. Each has a bench test that fails on 55fabd7's RTL and passes on the mended RTL.
+laid out again: the strip in RC16 and RC17 (signed off), the engine in RC17 (sign-off failed on slack and
+clocks). Each has a bench test that fails on 55fabd7's RTL and passes on the mended RTL.
 
 Faults and tests
 ----------------
@@ -146,9 +147,10 @@ and a ``sg13g2_nand3_1`` on a long net (1.37 ns):
 The second round upsized that buffer to ``sg13g2_buf_4``, and on its extraction the five worst setup
 paths of the clock group all ended in the site merge's head (+0.01 to +0.21 ns). Hold missed by 0.02 ns
 at fast on one shift path into the decoder, which the third round repairs. That round stopped in its
-incremental route (GRT-0232) and ran again by hand with 08b2092 and 458c6f8; it had not ended when this
-was written,
-and the engine has no sign-off with the repairs.
+incremental route (GRT-0232) and ran again by hand with 08b2092 and 458c6f8. On its extraction setup read
+-0.01 ns on the same head compare, and the engine's sign-off failed: setup -0.008 ns there, and the clock
+check on one register's port skew and four pins' clock slew, both on clock leaves that the ECO rounds had
+split (runs/runs.rst, RC17). The engine has no sign-off with the repairs.
 
 Checks not run
 --------------
@@ -157,5 +159,6 @@ On RC16's strip, ``make macro-hold`` passed (worst 0.288 ns at fast, 0.665 ns at
 four-state`` passed (617 cycles, no X or Z on a control output). ``make check-clock-rule`` on the strip
 failed with 8 clock nets within the rule's spacing of a signal wire (RC14: 18). Flat timing, scan shift,
 hold share, the antenna decks, the hand-off and the abstract comparison read the engine too and were not
-run, and neither was the engine's sign-off. RC17's strip gave the same sign-off figures as RC16's; its
-project checks were not run, since they follow the engine's sign-off in ``make signoff``.
+run, and neither was the engine's sign-off. RC17's strip gave the same sign-off figures as RC16's, and
+RC17's engine sign-off ran and failed; the project checks were not run on RC17 at either level, since
+they follow the engine's sign-off in ``make signoff``.

@@ -456,7 +456,27 @@ script, whose change at the engine is that option alone, on routes that had ende
 run's incremental route ended at once, and its detailed route had no violation after eight iterations
 (32 minutes); the one antenna diode that followed then stopped it in the next detailed route with
 DRT-0352 (input route guides are congested), since ``repair_antennas`` routes incrementally on its own
-without the allowance. 458c6f8 gives it the same option, and the stage ran by hand once more.
+without the allowance. 458c6f8 gives it the same option, and the stage ran by hand once more: eight cells
+added (three repair buffers, four hold buffers, one clock-leaf split) and 18 nets routed again, clean
+after eight iterations, then two antenna rounds of one diode each, each routed clean; 31 minutes in all.
+On its own extraction it read setup -0.01 ns at slow (``u_site_merge/head[17]``, 20 ps later than after
+the second round, on the same gates) and hold +0.06 ns at fast. The rest of ``signoff-engine`` then ran as
+``make -o eco-engine -o views-strip -o gds-strip -o signoff-strip signoff-engine`` in the same clone:
+the engine's three views, its stream and ``signoff run signoff/hazard_engine.toml --record``, with the
+strip's stages and sign-off taken as they stood.
+Engine verdict: SIGNOFF FAIL, 27 checks passed, failed: slack and clocks, open: goals. Setup missed by
+0.008 ns at slow on ``u_site_merge/head[17]`` (one of 6,990 endpoints), hold +0.056 ns. Clocks failed
+on port skew (``u_lane_pipeline/cfg_out[87]`` clocked at 4.492 ns against a mean of 3.728, 0.764 against
+0.5: the gate of its configuration slice stands at y = 1,780 um on the branch of leaf 75, whose buffers
+the first two rounds split at y = 1,168 to 1,179 um) and on clock slew at typical (215 ps against 150 at
+four pins, the worst ``u_lane_pipeline/lane_start_out``'s on ``clknet_leaf_41_clk_tap_west_clk_regs``,
+whose buffer at y = 1,890 um drives registers at y = 1,650 to 1,690 um, and which the third round split). Cell area 275,344 um2 against the goal of
+257,000 (pending); power 214.95 mW (goal 220.0); wire 2.684e6 um; 8,642 synthesized cells. DRC (1,147 s),
+LVS, IR drop, equivalence, gate-level simulation, the bench, coverage (99.6% and 98.6%) and the mutants
+(90.0% and 95.0%, survivors 1 and 17) passed. The record check wrote the engine's figures to the clone's
+runs/signoff.csv; the committed file keeps release 1.1's engine rows, since this run is not signed off.
+The project checks that follow in ``make signoff`` were not run. The pictures in doc/images and the
+excerpts in runs/paths are from this run's GDS, placement and sign-off reports (``make images``).
 
 CI12 ran ``.ci/run`` in a fresh clone of 1a677a8 with an empty HOME, beside RC17's third ECO round: it
 passed in 438 s.

@@ -10,8 +10,8 @@ restricted cell list at 118 MHz (8.47 ns), and is handed to chip integration as 
 
 ![hazard_engine routed](doc/images/hazard_engine_routed.png)
 
-*hazard_engine as streamed (run SOE7, release 1.0): the four strips north to south with their macros, the
-engine's logic in the west and east margins and the channels. At this scale release 1.1 looks the same.*
+*hazard_engine as streamed in run RC17 (2.0 with the three repairs, not signed off): the four strips north
+to south with their macros, the engine's logic in the west and east margins and the channels.*
 
 ![hazard_engine west edge, release 1.1](doc/images/hazard_engine_1_1_west_edge.png)
 
@@ -35,14 +35,12 @@ shared tie cells, and two ECO rounds on each level's routed database.
 Run RC17, `make -j2 signoff` in a clean clone of 55535f0 (runs/runs.rst says how it went on), gave
 **SIGNOFF PASS for the strip** with RC16's figures (29 checks, on 3bdc1e9's bench: power 50.55 mW, cell
 area 379,347 um2, setup +0.811 ns, hold +0.057 ns). Its engine is the first layout of the engine with the
-three repairs: the route stage and the first two ECO rounds ended with no router violation, and the second
-round's own extraction read setup +0.01 ns and hold -0.02 ns. The third round, which repairs that hold miss,
-stopped in its incremental route (GRT-0232); 08b2092 and 458c6f8 let the engine's incremental ECO routes,
-the antenna repair's included, leave a residue of overflow to the detailed router, and the round was
-running again by hand when this landed.
-**The engine has no sign-off with the repairs yet** (see Open items). The engine's figures below are
-therefore RC14's, from 2.0 without the repairs, whose sign-off read **SIGNOFF OPEN** with the cell-area
-goal in signoff/pending (29 passed, open: goals; run RC14b).
+three repairs. Its third ECO round stopped twice on congestion in the west margin and ran by hand with
+08b2092 and 458c6f8, and its sign-off read **SIGNOFF FAIL** (27 passed; failed: slack, clocks; open:
+goals): setup missed by 0.008 ns at one endpoint of the site merge, one configuration register's clock
+was 0.764 ns late against the port-skew limit of 0.5, and four clock pins had 215 ps of slew at typical
+against 150 (see Open items). DRC, LVS, IR drop, equivalence and the function checks passed. **Release
+2.0 is therefore not signed off at the engine.**
 
 The configurations hold each level to the locked limits and to the release's own goals: the engine's power at
 most 220.0 mW, 5% below 1.1, and its own cell area at most 257,000 um2, the area 1.1 had before its route
@@ -51,10 +49,11 @@ in the engine.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | strip +0.811 ns (2.0 with the repairs; the site list's update path binds); engine +0.231 ns (2.0 without the repairs; with them +0.01 ns on the second ECO round's extraction, not signed off; 1.1: +1.833) | RC17, RC14, RC7 |
-| hold, fast corner, 50 ps uncertainty | met | strip +0.057 ns (1.1: +0.062); engine +0.053 ns (2.0 without the repairs; with them -0.02 ns on the second ECO round's extraction, which the third round repairs; 1.1: +0.067) | RC17, RC14, RC7 |
-| power on the workload, typical | strip at most 52.35 mW, engine at most 220.0 mW (goals) | strip 50.55 mW (1.1: 52.35); engine 214.33 mW without the repairs, goal met (1.1: 231.7 mW) | RC17, RC14, RC7 |
-| standard-cell area | strip at most 381,557 um2, engine at most 257,000 um2 (goals) | strip 379,347 um2 (without the repairs 376,390); engine 275,570 um2 without the repairs, goal missed, listed in signoff/pending (1.1: 288,889 um2) | RC17, RC14, RC7 |
+| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | strip +0.811 ns (the site list's update path binds); engine **-0.008 ns, missed** (the site merge's head compare; without the repairs, RC14: +0.231; 1.1: +1.833) | RC17, RC14, RC7 |
+| hold, fast corner, 50 ps uncertainty | met | strip +0.057 ns (1.1: +0.062); engine +0.056 ns (1.1: +0.067) | RC17, RC7 |
+| power on the workload, typical | strip at most 52.35 mW, engine at most 220.0 mW (goals) | strip 50.55 mW (1.1: 52.35); engine 214.95 mW, goal met (1.1: 231.7 mW) | RC17, RC7 |
+| standard-cell area | strip at most 381,557 um2, engine at most 257,000 um2 (goals) | strip 379,347 um2 (without the repairs 376,390); engine 275,344 um2, goal missed, listed in signoff/pending (1.1: 288,889 um2) | RC17, RC7 |
+| clocks (sign-off's clock check) | port skew at most 0.5 ns, clock slew at most 150 ps | strip met; engine **missed**: one register's clock 0.764 ns from the mean, 215 ps of slew at four pins at typical | RC17 |
 | strip outline | 2,251.7 x 767.3 um, as 1.1 | 1,727,804 um2 die, as 1.1 | RC13 |
 | latency, frame period | 2,380 cycles, 82,600 cycles at most | 1,912 and 81,032 cycles, as 1.1 | RC13 |
 | coverage | 90% lines and branches | strip 99.4% and 98.9%, engine 99.6% and 98.6% | RC16, M10 |
@@ -74,27 +73,30 @@ runs/clock_regions_*.txt, and the pictures in doc/images.
 
 ## Open items
 
-- The engine has no sign-off with the three repairs, and so no hand-off folder and no project checks at
-  the engine level. In RC17 its route stage and its first two ECO rounds routed with no violation; the
-  second round's extraction read setup +0.01 ns (the site merge's head compare from channel 2 to the east
-  margin) and hold -0.02 ns at fast (a shift path into `u_config_decoder`). The second round's detailed
-  route took 171 minutes on 40 rerouted nets, among them long nets at x = 277 to 301 um with new wire
-  buffers, and its global route dropped a clock net's double-spacing rule in the west margin to reduce
-  congestion. The third round stopped at the end of its incremental route there (GRT-0232). 08b2092 passes
-  `-allow_congestion` to the engine's incremental ECO routes, as its route stage does, and 458c6f8 to the
-  antenna repair's (run by hand with 08b2092, the round routed clean and then stopped with DRT-0352 after
-  one diode); the third round was running again by hand on the second round's database when this landed, and the first two rounds were
-  not run again with that script (runs/runs.rst, RC17). In RC16 the memory-test grant from `bist_start`
-  missed by 1.32 ns after the first round (runs/repairs_2_0.rst). After RC17's first round the worst path
-  ran into bist_collect at -0.47 ns from `u_stream_input/packet_phase[7]`, through an overloaded fanout
-  buffer; after the second, the five worst setup paths of the clock group all end in the site merge's
-  head (+0.01 to +0.21 ns).
+- The engine's sign-off with the three repairs failed (RC17: SIGNOFF FAIL, failed slack and clocks), so
+  2.0 has no engine hand-off folder and no project checks at the engine level; the project checks of
+  `make signoff` were not run. Setup missed by 0.008 ns at slow on `u_site_merge/head[17]`, the site
+  merge's head compare from the lane pipeline's `site_data_out` in channel 2 to the east margin, which the
+  ECO rounds resized to +0.01 ns and the third round's antenna diodes and reroute took 20 ps from. The
+  clock check failed on port skew: `u_lane_pipeline/cfg_out[87]` is clocked 0.764 ns after the mean,
+  because the gate of its configuration slice (y = 1,780 um) hangs on the branch of leaf 75, whose
+  buffers the first two ECO rounds split at y = 1,168 to 1,179 um. It failed on clock slew at typical
+  too: 215 ps against 150 at four pins, the worst on `clknet_leaf_41_clk_tap_west_clk_regs`, whose buffer
+  stands 200 um north of its registers and which the third round split. For leaf 75 the ECO's split put
+  the new buffer beside the old one, 600 um from the gate that it took over; for leaf 41 the split moved
+  three of seven loads to a new buffer and left the buffer 200 um from the rest. No round was run to mend
+  either. The third round ran by hand: it stopped at the end of its
+  incremental route (GRT-0232) and, with 08b2092, after its antenna diode (DRT-0352), and ran clean with
+  458c6f8, which lets the engine's incremental ECO routes, the antenna repair's included, leave a residue
+  of overflow to the detailed router as its route stage does. The first two rounds were not run again
+  with that script, so `make signoff` in a clean clone of 458c6f8 has not run as a whole (runs/runs.rst,
+  RC17). The second round's detailed route took 171 minutes on 40 rerouted nets.
 - On RC16's strip, `make macro-hold` (worst 0.288 ns at fast) and `make four-state` (617 cycles, no X or Z)
   pass, and the clock-rule check fails with 8 clock nets that have a signal wire within the rule's spacing
   (RC14: 18). Flat timing, scan shift, hold share, the antenna decks and the abstract comparison read the
   engine too and were not run.
-- The engine's own cell area is 275,570 um2 in RC14 against the goal of 257,000 (signoff/pending gives
-  the cause and the three attempts): the clock gates that took its own logic from 22.3 to 12.1 mW cost
+- The engine's own cell area is 275,344 um2 in RC17 (275,570 in RC14) against the goal of 257,000
+  (signoff/pending gives RC14's figure, the cause and the three attempts): the clock gates that took its own logic from 22.3 to 12.1 mW cost
   20,566 um2, and registers (155,445 um2) are 1.1's.
 - The engine abstract of RC14 moved two pins against 1.1 (`make check-abstract`). Since 2ab66fe the
   floorplan places every signal pin at release 1.1's shape from runs/pin_shapes_hazard_engine.txt; on
