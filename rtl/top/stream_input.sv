@@ -229,9 +229,8 @@ module stream_input (
   // arriving at that edge, so that bist_collect clears bist_done there. A tuser beat at that edge starts its
   // packet first, and the held request then waits for the end of that frame's gap. A request is a rising
   // edge of bist_start, so a long pulse asks for one test.
-  // The register terms are kept as one net, so that the pins of the request's edge pass only the last gates.
-  // Synthesis had put bist_start ahead of the sequencer's next state, and RC16's engine missed setup from
-  // it by 1.32 ns.
+  // The register terms are kept as one net, so that synthesis cannot put bist_start ahead of the sequencer's
+  // next state and the request's edge passes only the last gates.
   logic request_rise;
   (* keep *) logic grant_ready;
 
