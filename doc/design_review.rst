@@ -162,8 +162,8 @@ the model and the RTL.
 ====== ========= ============================================== ============================================== ================================
 Id     Severity  Failing case                                   Fix                                            Covered by
 ====== ========= ============================================== ============================================== ================================
-NR-1   serious   The revival frame with y at (67, 155): y       None found with bounded state. Written down    the rule's text (Strip list)
-                 supersedes A and the held (32, 193), but the   as the rule's limit
+NR-1   serious   The revival frame with y at (67, 155): y       Spare entries keep the rest of the plateau     bench plateau_revival, model
+                 supersedes A and the held (32, 193), but the   (SE-1 below)                                   unit tests
                  rest of that plateau was dropped as near the
                  held entry, and (32, 195) is lost
 NR-2   serious   A chain of three entries, each superseded by   Superseded entries are presented at readout    bench superseded (third frame
@@ -172,8 +172,8 @@ NR-2   serious   A chain of three entries, each superseded by   Superseded entri
 NR-3   minor     A held entry is removed by an active entry of  Accepted: held entries use only free or        model unit tests of removal
                  any score, and held entries of poor score fill superseded places and never cost an active
                  the free places                                entry its place
-NR-4   minor     The ordering row "candidate and equal entry    Row rewritten for held entries                 bench site_revival
-                 within spacing: dropped" is no longer true
+NR-4   minor     The ordering row "candidate and equal entry    Row rewritten for held and spare entries       bench site_revival,
+                 within spacing: dropped" is no longer true                                                    plateau_revival
 NR-5   minor     Whether the entries a candidate has just       The rule says they count as superseded         model unit test of a mark that
                  marked count when one is removed                                                              frees a place
 NR-6   minor     Plateau cells arrive on consecutive cycles,    Each candidate is also compared with the one   bench plateau
@@ -181,6 +181,45 @@ NR-6   minor     Plateau cells arrive on consecutive cycles,    Each candidate i
                  miss the candidate ahead                       the entries
 NR-7   none      Merge time with held and superseded entries    At most LIST_DEPTH heads a strip, as before,   bench settings at the minimum
                                                                 and readout no longer skips                    gap
+====== ========= ============================================== ============================================== ================================
+
+Spare entries of the strip list
+-------------------------------
+
+Under the held-entry rule a blocked candidate near a held entry of equal score was dropped, and the plateau
+behind that held entry was lost when a later candidate superseded it without being near the whole plateau
+(NR-1, the revival frame with y at (67, 155)). The new rule keeps such candidates as spare entries. It was
+worked through from the requirements and the specification before the RTL was changed. The model's strip
+list and merge, and a greedy choice over every candidate of the frame, were then run on both revival frames
+and agree: (67, 132), (32, 193) and (312, 172) for the first, (67, 155), (32, 195) and (312, 172) for the
+second. Over 3,000 random candidate streams the model's active entries were the same as under the rule
+without held and spare entries (model unit test of the active entries).
+
+====== ========= ============================================== ============================================== ================================
+Id     Severity  Failing case                                   Fix                                            Covered by
+====== ========= ============================================== ============================================== ================================
+SE-1   serious   NR-1: (32, 195) is dropped as near the held    A blocked candidate near a held or spare       bench plateau_revival, model
+                 (32, 193) of equal score, which y supersedes   entry of equal score is kept as a spare entry  unit tests
+                 later from 38 columns away                     in a free place
+SE-2   serious   If every blocked candidate were held, y's own  Spare entries take only free places, and       model unit test of the second
+                 plateau would take the superseded places, and  they are removed before held entries           revival frame
+                 z would then remove (32, 195) as the held
+                 entry nearest the end
+SE-3   medium    Spare entries fill the free places with        A held candidate may take the place of the     model unit tests of removal
+                 plateau cells, so a later blocked candidate    spare entry nearest the end
+                 that is a legal site finds none
+SE-4   medium    A spare candidate is dropped on a full list    Accepted: letting spare entries take           the rule's text (Strip list)
+                 that holds superseded entries, so a plateau    superseded places brings SE-2 back. The loss
+                 cell can still be lost once the list is full   needs a full list
+SE-5   medium    Spare or held entries could change which       Both are removed before any active entry, and  model unit test of the active
+                 active entries are kept                        spare entries never block                      entries
+SE-6   minor     A free candidate of equal score near a spare   Nothing is marked, as for held entries, and    the rule's text, bench
+                 entry leaves both, and both are presented      the merge keeps only one                       plateau_revival
+SE-7   minor     The removal select gains a level (spare        A spare prefix network beside the held one,    strip sign-off (slack)
+                 before held) on the one-cycle insertion path   selected as late as before
+                 at 8.47 ns
+SE-8   none      Merge time with spare entries                  At most LIST_DEPTH heads a strip, as before    bench settings at the minimum
+                                                                                                               gap
 ====== ========= ============================================== ============================================== ================================
 
 Every row now has a result. The runs are named as in the run table (runs/runs.rst).

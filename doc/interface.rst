@@ -241,8 +241,9 @@ Requests that meet                       Outcome
 packet and memory test request           packet first, test after the frame's gap
 early packet and a running frame         running frame completes; the early frame is dropped
 two candidates with equal score          the one first in raster order is ahead in the list
-candidate and equal entry within spacing  candidate held if the list has room and no held entry of
-                                          equal score is near it, then judged by the merge
+candidate and equal entry within spacing  candidate kept as a held entry, or as a spare entry when a held
+                                          or spare entry of equal score is near it, while the list has a
+                                          place for it, then judged by the merge
 bad packet and a frame                   frame processed with the last good settings
 reset and anything                       reset
 ======================================== ==============================================================

@@ -84,39 +84,38 @@ Strip list
 ~~~~~~~~~~
 
 Each strip keeps a list of LIST_DEPTH entries (9, from the first synthesis; the plan allows 8 to 24), empty at
-the start of each frame. An entry holds score, row, tile column and a state, which is active, held or
+the start of each frame. An entry holds score, row, tile column and a state, which is active, held, spare or
 superseded, and the list is sorted by score, with equal scores in arrival order. Two cells are near when their
 Chebyshev distance max(\|dr\|, \|dc\|) is below ``spacing``; spacing 0 makes nothing near. For each
 candidate x with score s:
 
-1. If no active entry with score <= s is near x, every active or held entry with score > s that is near x is
-   marked superseded, and x is inserted as an active entry (the entries just marked count as superseded
-   below):
+1. If no active entry with score <= s is near x, every active, held or spare entry with score > s that is near
+   x is marked superseded, and x is inserted as an active entry (the entries just marked count as superseded
+   below). If the list is full, the first of these that it holds is removed: the superseded entry nearest the
+   end, the spare entry nearest the end, the held entry nearest the end, or the last entry when its score is
+   > s. If there is none, x is dropped. x then goes after every remaining entry with score <= s.
 
-   - if the list is not full, x goes after every entry with score <= s;
-   - if it is full and holds a superseded entry, the superseded entry nearest the end is removed, then x goes
-     after every remaining entry with score <= s;
-   - if it is full with no superseded entry and holds a held entry, the held entry nearest the end is
-     removed and x is inserted as above;
-   - if it is full with neither and some entry has score > s, the last entry is removed and x is inserted as
-     above;
-   - otherwise x is dropped.
-
-2. Otherwise x is blocked, and nothing is marked. x is dropped when a held entry with score s is near it.
-   Else x is inserted as a held entry after every entry with score <= s, if the list is not full or, once the
-   superseded entry nearest the end is removed, if it holds one; otherwise x is dropped.
+2. Otherwise x is blocked, and nothing is marked. When a held or spare entry with score s is near x, x is
+   inserted as a spare entry after every entry with score <= s if the list is not full, and dropped otherwise.
+   Else x is inserted as a held entry after every entry with score <= s, if the list is not full or once the
+   superseded entry nearest the end, or failing that the spare entry nearest the end, is removed. If the list
+   holds neither, x is dropped.
 
 At readout the strip presents every entry in list order, and the merge judges each by the spacing rule like
 any other head. The superseded mark keeps a legal site from being pushed out by entries that a better
 neighbour has already made useless, since superseded entries are removed first. A superseded entry is still
 presented, because the entry that superseded it comes ahead of it and rules it out only when the merge keeps
-that entry. A held entry keeps a blocked candidate for the case that the entries blocking it are superseded
-later. A blocking entry that is still active comes ahead of it, so the held entry is kept only when no kept
-site is near it. Held entries take only free or
-superseded places and are removed before any active entry, so the active entries are exactly those of the
-rule without held entries. The drop of a blocked candidate near a held entry of equal score keeps a plateau
-behind an active entry to one held entry. It is also the rule's limit: such a candidate is lost when that
-held entry is superseded later and the candidate is not near the entry that superseded it.
+that entry.
+
+A held entry keeps a blocked candidate for the case that the entries blocking it are superseded later. A
+blocking entry that is still active comes ahead of it, so the held entry is kept only when no kept site is
+near it. The rest of a plateau behind a held entry becomes spare entries, since the candidate that
+supersedes the held entry may lie near only part of that plateau. Spare entries take only free places, so a
+plateau cannot push held entries out through the superseded places, and they are removed before any held
+entry. Held entries take free, superseded or spare places. Both are removed before any active entry, so the
+active entries are exactly those of the rule without held and spare entries. A blocked candidate is
+therefore lost only when the list has no place for it: a full list for a spare candidate, and a full list
+without a superseded or spare entry for a held one.
 
 Merge
 ~~~~~

@@ -202,6 +202,15 @@ def near(row_a, column_a, row_b, column_b, spacing):
     return max(abs(row_a - row_b), abs(column_a - column_b)) < spacing
 
 
+def removal(entries, states):
+    """Index of the entry nearest the end in the first of the states that the list holds, or None."""
+    for state in states:
+        found = [i for i, entry in enumerate(entries) if entry.state == state]
+        if found:
+            return found[-1]
+    return None
+
+
 def strip_list(candidate_list, spacing, depth=LIST_DEPTH):
     """Applies the strip list rule; returns every entry left, superseded ones included, in list order."""
     entries = []
@@ -211,30 +220,29 @@ def strip_list(candidate_list, spacing, depth=LIST_DEPTH):
                       for i, entry in enumerate(entries))
 
         if blocked:
-            if any(close[i] and entry.state == "held" and entry.score == score
+            if any(close[i] and entry.state in ("held", "spare") and entry.score == score
                    for i, entry in enumerate(entries)):
-                continue
-            if len(entries) >= depth:
-                superseded = [i for i, entry in enumerate(entries) if entry.state == "superseded"]
-                if not superseded:
+                if len(entries) >= depth:
                     continue
-                del entries[superseded[-1]]
-            state = "held"
+                state = "spare"
+            else:
+                if len(entries) >= depth:
+                    place = removal(entries, ("superseded", "spare"))
+                    if place is None:
+                        continue
+                    del entries[place]
+                state = "held"
         else:
             for i, entry in enumerate(entries):
                 if close[i] and entry.state != "superseded" and entry.score > score:
                     entry.state = "superseded"
             if len(entries) >= depth:
-                superseded = [i for i, entry in enumerate(entries) if entry.state == "superseded"]
-                held = [i for i, entry in enumerate(entries) if entry.state == "held"]
-                if superseded:
-                    del entries[superseded[-1]]
-                elif held:
-                    del entries[held[-1]]
-                elif entries[-1].score > score:
-                    del entries[-1]
-                else:
+                place = removal(entries, ("superseded", "spare", "held"))
+                if place is None and entries[-1].score > score:
+                    place = len(entries) - 1
+                if place is None:
                     continue
+                del entries[place]
             state = "active"
 
         position = sum(1 for entry in entries if entry.score <= score)

@@ -109,9 +109,6 @@ runs/clock_regions_*.txt, and the pictures in doc/images.
   from where it was written) and 17 (port A of `u_strip1.u_colsum1` enabled in every cycle, a read port
   whose extra reads no row uses). runs/mutants.rst traces both (there as 1 and 16 of M8's draw); the RTL
   they read through was not changed by the repairs. Judged equivalent by reading, not proved.
-- The strip list rule's own limit (design review NR-1): a blocked candidate near a held entry of equal score
-  is dropped, and is lost when that entry is superseded later and the candidate is not near the entry that
-  superseded it.
 - `make scan-shift` failed on RC14: the chain trace looked through at most eight buffers, and hold repair
   strung ten on `u_bist_collect/bist_fail`'s shift path. With 516b5d6 it follows 64, and on RC14's
   databases every chain then shifts in order (chains of 1,961 and 1,962 flops); the cut-chain case is still
