@@ -35,7 +35,7 @@
     "seconds": 40,
     "plusargs": ["+case=workload", "+case=partial_delay,height", "+case=plateau,list_places", "+case=settings", "+case=errors",
                  "+case=reset", "+case=bist,bist_pulse,bist_regrant", "+case=list_limits,empty_list",
-                 "+case=superseded,site_revival", "+case=site_rules"]
+                 "+case=superseded,site_revival,plateau_revival", "+case=site_rules"]
   },
   "spec": "doc/specification.rst",
   "model": "model/hazard_model.py",

@@ -977,15 +977,25 @@ REVIVAL_ISLANDS = [(20, 150, 2), (20, 181, 4), (55, 120, 0), (300, 160, 8)]
 REVIVAL_WORDS = [0x008684, 0x1840C1, 0x2670AC]
 
 
-def island_terrain():
+def island_terrain(islands=REVIVAL_ISLANDS):
     terrain = Terrain(0, base=20000.0)
     terrain.void[...] = True
-    for row, column, rise in REVIVAL_ISLANDS:
+    for row, column, rise in islands:
         first = column + model.APRON
         area = terrain.box(row, row + ISLAND_SIZE, first, first + ISLAND_SIZE)
         terrain.height = np.where(area, 20000.0 + rise * (terrain.columns - first), terrain.height)
         terrain.void &= ~area
     return terrain
+
+
+def island_cores(islands):
+    """Candidates of strip 1 for the islands A, x, y and z, the 36 cells of each core."""
+    cores = set()
+    for score, (first_row, first_column, _) in zip((3, 6, 0, 9), islands):
+        first_column -= model.TILE_COLUMNS
+        cores |= {(score, row, column) for row in range(first_row + 12, first_row + 18)
+                  for column in range(first_column + 12, first_column + 18)}
+    return cores
 
 
 def case_site_revival():
@@ -1005,17 +1015,55 @@ def case_site_revival():
         assert [model.candidates(result["score"]) for result in frame.scoring][::2] == [[], []]
         assert not model.candidates(frame.scoring[3]["score"])
         found = model.candidates(frame.scoring[1]["score"])
-        cores = set()
-        for score, (first_row, first_column, _) in zip((3, 6, 0, 9), REVIVAL_ISLANDS):
-            first_column -= model.TILE_COLUMNS
-            cores |= {(score, row, column) for row in range(first_row + 12, first_row + 18)
-                      for column in range(first_column + 12, first_column + 18)}
-        assert set(found) == cores and len(found) == 4 * 36
+        assert set(found) == island_cores(REVIVAL_ISLANDS) and len(found) == 4 * 36
 
         # x arrives blocked by A and is still held when y supersedes A.
         states = {(entry.score, entry.row, entry.column + model.TILE_COLUMNS): entry.state
                   for entry in frame.strip_entries[1]}
         assert states[(6, 32, 193)] == "held" and states[(3, 32, 162)] == "superseded", states
+    return stimulus, check
+
+
+# Revival of a plateau site
+# The islands of site_revival with y moved 23 columns east. The whole core of x arrives blocked by A, and x's
+# first row fills the list behind one held entry. y supersedes A and the first two cells of x's row, but not
+# (32, 195), 40 columns away, so the list must keep that cell as a spare entry for the merge.
+PLATEAU_ISLANDS = [(20, 150, 2), (20, 181, 4), (55, 143, 0), (300, 160, 8)]
+PLATEAU_WORDS = [0x00869B, 0x1840C3, 0x2670AC]
+
+
+def entry_states(entries, strip=1):
+    return [(entry.score, entry.row, entry.column + model.TILE_COLUMNS * strip, entry.state) for entry in entries]
+
+
+def case_plateau_revival():
+    stimulus = Source()
+    begin(stimulus)
+    stimulus.frame(model.encode_packet(REVIVAL), island_terrain(PLATEAU_ISLANDS).lanes())
+    finish(stimulus)
+
+    def check(engine):
+        frame = engine.frames[0]
+        assert frame.sites == [(0, 67, 155), (6, 32, 195), (9, 312, 172)], frame.sites
+        words = [int(word) & model.MASK32 for word in frame.words[-4:-1]]
+        assert words == PLATEAU_WORDS, [f"{word:06x}" for word in words]
+        expect_status(frame, count=3, frame_count=1)
+
+        found = model.candidates(frame.scoring[1]["score"])
+        assert set(found) == island_cores(PLATEAU_ISLANDS) and len(found) == 4 * 36
+        assert not any(model.candidates(frame.scoring[strip]["score"]) for strip in (0, 2, 3))
+
+        # After y's first cell: A's core and x's first two cells superseded, (32, 195) spare
+        first_y = found.index((0, 67, 155 - model.TILE_COLUMNS))
+        entries = entry_states(model.strip_list(found[:first_y + 1], REVIVAL.spacing))
+        assert entries == ([(0, 67, 155, "active")] + [(3, 32, column, "superseded") for column in range(162, 168)]
+                           + [(6, 32, 193, "superseded"), (6, 32, 195, "spare")]), entries
+
+        # The first two cells of y and of z take superseded places, and the spare entry stays.
+        entries = entry_states(frame.strip_entries[1])
+        assert entries == ([(0, 67, 155, "active"), (0, 67, 156, "held")]
+                           + [(3, 32, column, "superseded") for column in range(162, 166)]
+                           + [(6, 32, 195, "spare"), (9, 312, 172, "active"), (9, 312, 173, "held")]), entries
     return stimulus, check
 
 
@@ -1157,6 +1205,7 @@ CASE_LIST = {
     "empty_list": case_empty_list,
     "site_rules": case_site_rules,
     "site_revival": case_site_revival,
+    "plateau_revival": case_plateau_revival,
     "list_places": case_list_places,
     "bist_pulse": case_bist_pulse,
     "bist_regrant": case_bist_regrant,

@@ -197,35 +197,157 @@ def test_active_candidate_removes_the_last_held_entry():
     assert [(e.score, e.column, e.state) for e in entries] == [(1, 0, "active"), (5, 40, "active"), (6, 80, "active")]
 
 
-def test_blocked_candidate_needs_a_free_or_superseded_place():
+def test_blocked_candidate_needs_a_free_superseded_or_spare_place():
     entries = model.strip_list([(1, 0, 0), (5, 0, 40), (6, 0, 80), (2, 0, 3)], spacing=10, depth=3)
     assert [(e.score, e.column, e.state) for e in entries] == [(1, 0, "active"), (5, 40, "active"), (6, 80, "active")]
 
 
-def test_held_entry_of_equal_score_drops_a_blocked_candidate():
+def test_held_entry_of_equal_score_makes_a_blocked_candidate_spare():
     entries = model.strip_list([(1, 0, 0), (2, 0, 5), (2, 0, 6), (3, 0, 7)], spacing=10)
-    assert [(e.score, e.column, e.state) for e in entries] == [(1, 0, "active"), (2, 5, "held"), (3, 7, "held")]
+    assert [(e.score, e.column, e.state) for e in entries] == [
+        (1, 0, "active"), (2, 5, "held"), (2, 6, "spare"), (3, 7, "held")]
 
 
-def test_blocked_site_revived_by_a_later_supersede():
-    # Plane islands on void ground in strip 1: (first row, first tile column, rise per column)
-    islands = [(20, 150, 2), (20, 181, 4), (55, 120, 0), (300, 160, 8)]
-    settings = model.Settings(
-        list_depth=9, spacing=40, weight_slope=3, weight_deviation=0, weight_roughness=0,
-        slope_threshold=(2366, 2366 * 3, 2366 * 6), deviation_threshold=(1, 1, 1), roughness_threshold=(1,) * 7,
-    )
+def test_spare_entry_of_equal_score_makes_a_blocked_candidate_spare():
+    # (2, 0, 14) is near the spare (2, 0, 9) but not the held (2, 0, 0); the 3 is near only spares of score 2.
+    entries = model.strip_list([(1, 0, 5), (2, 0, 0), (2, 0, 9), (2, 0, 14), (3, 0, 13)], spacing=10)
+    assert [(e.score, e.column, e.state) for e in entries] == [
+        (1, 5, "active"), (2, 0, "held"), (2, 9, "spare"), (2, 14, "spare"), (3, 13, "held")]
+
+
+def test_spare_candidate_needs_a_free_place():
+    # The full list holds the superseded 6, which the spare candidate (2, 0, 6) may not take but the held
+    # candidate (3, 0, 7) does.
+    sequence = [(1, 0, 0), (2, 0, 5), (6, 0, 80), (4, 0, 82)]
+    entries = model.strip_list(sequence, spacing=10, depth=4)
+    assert [(e.score, e.column, e.state) for e in entries] == [
+        (1, 0, "active"), (2, 5, "held"), (4, 82, "active"), (6, 80, "superseded")]
+    entries = model.strip_list(sequence + [(2, 0, 6)], spacing=10, depth=4)
+    assert [(e.score, e.column, e.state) for e in entries] == [
+        (1, 0, "active"), (2, 5, "held"), (4, 82, "active"), (6, 80, "superseded")]
+    entries = model.strip_list(sequence + [(2, 0, 6), (3, 0, 7)], spacing=10, depth=4)
+    assert [(e.score, e.column, e.state) for e in entries] == [
+        (1, 0, "active"), (2, 5, "held"), (3, 7, "held"), (4, 82, "active")]
+
+
+def test_held_candidate_takes_a_superseded_then_a_spare_place():
+    # Full list: the superseded 4 in place 2 and the spare 6 in the last place.
+    sequence = [(1, 0, 0), (4, 0, 40), (3, 0, 42), (6, 0, 5), (6, 0, 6)]
+    steps = [
+        [(1, 0, "active"), (3, 42, "active"), (4, 40, "superseded"), (6, 5, "held"), (6, 6, "spare")],
+        [(1, 0, "active"), (3, 42, "active"), (5, 3, "held"), (6, 5, "held"), (6, 6, "spare")],
+        [(1, 0, "active"), (3, 42, "active"), (5, 3, "held"), (6, 5, "held"), (7, 4, "held")],
+        [(1, 0, "active"), (3, 42, "active"), (5, 3, "held"), (6, 5, "held"), (7, 4, "held")],
+    ]
+    for candidate, expected in zip([None, (5, 0, 3), (7, 0, 4), (8, 0, 1)], steps):
+        if candidate:
+            sequence.append(candidate)
+        entries = model.strip_list(sequence, spacing=10, depth=5)
+        assert [(e.score, e.column, e.state) for e in entries] == expected, candidate
+
+
+def test_free_candidate_removes_superseded_spare_held_then_a_worse_last_entry():
+    sequence = [(1, 0, 0), (2, 0, 5), (2, 0, 6), (5, 0, 40), (4, 0, 42)]
+    steps = [
+        [(1, 0, "active"), (2, 5, "held"), (2, 6, "spare"), (4, 42, "active"), (5, 40, "superseded")],
+        [(1, 0, "active"), (2, 5, "held"), (2, 6, "spare"), (3, 80, "active"), (4, 42, "active")],
+        [(1, 0, "active"), (2, 5, "held"), (3, 80, "active"), (4, 42, "active"), (6, 120, "active")],
+        [(1, 0, "active"), (3, 80, "active"), (4, 42, "active"), (5, 160, "active"), (6, 120, "active")],
+        [(1, 0, "active"), (3, 80, "active"), (4, 42, "active"), (4, 200, "active"), (5, 160, "active")],
+    ]
+    last = steps[-1]
+    arrivals = [None, (3, 0, 80), (6, 0, 120), (5, 0, 160), (4, 0, 200), (9, 0, 240), (5, 0, 280)]
+    for candidate, expected in zip(arrivals, steps + [last, last]):
+        if candidate:
+            sequence.append(candidate)
+        entries = model.strip_list(sequence, spacing=10, depth=5)
+        assert [(e.score, e.column, e.state) for e in entries] == expected, candidate
+
+
+def test_free_candidate_supersedes_a_near_spare_of_worse_score():
+    entries = model.strip_list([(1, 0, 10), (3, 0, 2), (3, 0, 11), (3, 0, 18), (2, 0, 25)], spacing=10)
+    assert [(e.score, e.column, e.state) for e in entries] == [
+        (1, 10, "active"), (2, 25, "active"), (3, 2, "held"), (3, 11, "spare"), (3, 18, "superseded")]
+
+
+def plain_list(candidate_list, spacing, depth):
+    """The strip list rule without held and spare entries: a blocked candidate is dropped."""
+    entries = []
+    for score, row, column in candidate_list:
+        close = [model.near(e.row, e.column, row, column, spacing) for e in entries]
+        if any(close[i] and e.state == "active" and e.score <= score for i, e in enumerate(entries)):
+            continue
+        for i, e in enumerate(entries):
+            if close[i] and e.state == "active" and e.score > score:
+                e.state = "superseded"
+        if len(entries) >= depth:
+            superseded = [i for i, e in enumerate(entries) if e.state == "superseded"]
+            if superseded:
+                del entries[superseded[-1]]
+            elif entries[-1].score > score:
+                del entries[-1]
+            else:
+                continue
+        entries.insert(sum(1 for e in entries if e.score <= score), model.Entry(score, row, column))
+    return entries
+
+
+def test_active_entries_follow_the_rule_without_held_and_spare_entries():
+    random = np.random.default_rng(5)
+    for _ in range(3000):
+        depth = int(random.integers(2, 10))
+        spacing = int(random.integers(0, 9))
+        count = int(random.integers(1, 40))
+        stream = [(int(s), int(r), int(c)) for s, r, c in zip(random.integers(0, 3, count),
+                                                              random.integers(0, 12, count),
+                                                              random.integers(0, 12, count))]
+        active = [(e.score, e.row, e.column) for e in model.strip_list(stream, spacing, depth) if e.state == "active"]
+        plain = [(e.score, e.row, e.column) for e in plain_list(stream, spacing, depth) if e.state == "active"]
+        assert active == plain, (stream, spacing, depth)
+
+
+REVIVAL = model.Settings(
+    list_depth=9, spacing=40, weight_slope=3, weight_deviation=0, weight_roughness=0,
+    slope_threshold=(2366, 2366 * 3, 2366 * 6), deviation_threshold=(1, 1, 1), roughness_threshold=(1,) * 7,
+)
+
+
+def island_list(islands):
+    """Strip 1's list and the merged sites for plane islands (first row, first tile column, rise per column)."""
     rows, columns = grid()
     tile = columns + model.TILE_COLUMNS - model.APRON
     elevation = np.full((model.ROWS, model.COLUMNS), model.VOID)
     for row, column, rise in islands:
         area = (rows >= row) & (rows < row + 30) & (tile >= column) & (tile < column + 30)
         elevation[area] = 20000 + rise * (tile[area] - column)
-    result = score(elevation, settings, elevation != model.VOID)
-    entries = model.strip_list(model.candidates(result["score"]), settings.spacing)
+    result = score(elevation, REVIVAL, elevation != model.VOID)
+    found = model.candidates(result["score"])
+    entries = model.strip_list(found, REVIVAL.spacing)
     readouts = [[], model.strip_readout(entries), [], []]
-    sites = model.merge(readouts, settings.list_depth, settings.spacing)
+    return found, entries, model.merge(readouts, REVIVAL.list_depth, REVIVAL.spacing)
+
+
+def test_blocked_site_revived_by_a_later_supersede():
+    _, _, sites = island_list([(20, 150, 2), (20, 181, 4), (55, 120, 0), (300, 160, 8)])
     assert sites == [(0, 67, 132), (6, 32, 193), (9, 312, 172)]
     assert [model.list_word(site) for site in sites] == [0x008684, 0x1840C1, 0x2670AC]
+
+
+def test_blocked_plateau_site_revived_as_a_spare_entry():
+    found, entries, sites = island_list([(20, 150, 2), (20, 181, 4), (55, 143, 0), (300, 160, 8)])
+    assert sites == [(0, 67, 155), (6, 32, 195), (9, 312, 172)]
+    assert [model.list_word(site) for site in sites] == [0x00869B, 0x1840C3, 0x2670AC]
+    assert [(e.score, e.row, e.column, e.state) for e in entries] == [
+        (0, 67, 29, "active"), (0, 67, 30, "held"), (3, 32, 36, "superseded"), (3, 32, 37, "superseded"),
+        (3, 32, 38, "superseded"), (3, 32, 39, "superseded"), (6, 32, 69, "spare"), (9, 312, 46, "active"),
+        (9, 312, 47, "held")]
+
+    # y's first cell supersedes A's core and x's first two cells, not (32, 69) 40 columns away.
+    first_y = found.index((0, 67, 29))
+    entries = model.strip_list(found[:first_y + 1], REVIVAL.spacing)
+    assert [(e.score, e.column, e.state) for e in entries] == (
+        [(0, 29, "active")] + [(3, column, "superseded") for column in range(36, 42)]
+        + [(6, 67, "superseded"), (6, 69, "spare")])
 
 
 def test_merge():
