@@ -1,9 +1,10 @@
 // Keeps the strip's list of landing sites for one frame, sorted by score with equal scores in arrival order.
 // A candidate is compared with every entry while it is registered, and in the next cycle it is either
 // dropped or inserted while the entries behind it shift. A free candidate marks the nearby entries it
-// outranks superseded, and a candidate blocked by a nearby active entry is kept as a held entry in a free or
-// superseded place, for the case that its blockers are superseded later. Once the last candidate of row 497
-// is in, every entry is presented head first, and the merge judges each one by the spacing rule.
+// outranks superseded, and a candidate blocked by a nearby active entry is kept for the case that its
+// blockers are superseded later, as a spare entry when a nearby held or spare entry has its score and as a
+// held entry otherwise. Once the last candidate of row 497 is in, every entry is presented head first, and
+// the merge judges each one by the spacing rule.
 module site_list #(
   parameter int LIST_DEPTH = 9
 ) (
@@ -33,6 +34,7 @@ module site_list #(
   logic         entry_valid [N];
   logic         entry_superseded [N];
   logic         entry_held [N];
+  logic         entry_spare [N];
   logic [3:0]   entry_score [N];
   logic [8:0]   entry_row [N];
   logic [6:0]   entry_col [N];
@@ -122,14 +124,15 @@ module site_list #(
                               & (candidate_col < col_limit);
 
   // Decision on the registered candidate
-  // The equal-score test only drops a blocked candidate, off the update path, so it compares the entries'
-  // scores directly.
+  // The equal-score test only turns a blocked candidate into a spare entry, off the update path, so it
+  // compares the entries' scores directly.
   logic         at_most [N];
   logic         near [N];
   logic [N-1:0] ahead;
   logic [N-1:0] blocking;
   logic [N-1:0] shadowing;
   logic [N-1:0] held;
+  logic [N-1:0] spare;
   logic [N-1:0] superseded;
   logic [N-1:0] outranked;
   logic [N-1:0] marked;
@@ -139,10 +142,12 @@ module site_list #(
   always_comb begin
     for (int i = 0; i < N; i++) begin
       ahead[i] = entry_valid[i] & at_most[i];
-      blocking[i] = entry_valid[i] & ~entry_superseded[i] & ~entry_held[i] & near[i] & at_most[i];
-      shadowing[i] = entry_valid[i] & ~entry_superseded[i] & entry_held[i] & near[i]
+      blocking[i] = entry_valid[i] & ~entry_superseded[i] & ~entry_held[i] & ~entry_spare[i]
+                  & near[i] & at_most[i];
+      shadowing[i] = entry_valid[i] & ~entry_superseded[i] & (entry_held[i] | entry_spare[i]) & near[i]
                    & (entry_score[i] == candidate_score);
       held[i] = entry_valid[i] & ~entry_superseded[i] & entry_held[i];
+      spare[i] = entry_valid[i] & ~entry_superseded[i] & entry_spare[i];
       superseded[i] = entry_superseded[i];
       outranked[i] = entry_superseded[i] | (candidate_valid & entry_valid[i] & near[i] & ~at_most[i]);
     end
@@ -155,37 +160,46 @@ module site_list #(
   assign marked = blocked ? superseded : outranked;
 
   // marked_from[i] is set when an entry at index i or behind is superseded after this candidate's marks,
-  // and held_from[i] when a held entry is. They are prefix networks of log2 levels, because a chain of N
-  // gates would lie on the update path. Both outcomes of blocked are built, so that it selects late.
+  // and spare_from[i] and held_from[i] when a spare or a held entry is. They are prefix networks of log2
+  // levels, because a chain of N gates would lie on the update path. Both outcomes of blocked are built,
+  // so that it selects late.
   localparam int PREFIX_LEVELS = $clog2(N + 1);
 
   logic [N:0] outranked_suffix [PREFIX_LEVELS + 1];
   logic [N:0] superseded_suffix [PREFIX_LEVELS + 1];
   logic [N:0] held_suffix [PREFIX_LEVELS + 1];
+  logic [N:0] spare_suffix [PREFIX_LEVELS + 1];
   logic [N:0] marked_from;
   logic [N:0] held_from;
+  logic [N:0] spare_from;
 
   always_comb begin
     outranked_suffix[0] = {1'b0, outranked};
     superseded_suffix[0] = {1'b0, superseded};
     held_suffix[0] = {1'b0, held};
+    spare_suffix[0] = {1'b0, spare};
     for (int k = 0; k < PREFIX_LEVELS; k++) begin
       outranked_suffix[k+1] = outranked_suffix[k] | (outranked_suffix[k] >> (1 << k));
       superseded_suffix[k+1] = superseded_suffix[k] | (superseded_suffix[k] >> (1 << k));
       held_suffix[k+1] = held_suffix[k] | (held_suffix[k] >> (1 << k));
+      spare_suffix[k+1] = spare_suffix[k] | (spare_suffix[k] >> (1 << k));
     end
   end
 
   assign marked_from = blocked ? superseded_suffix[PREFIX_LEVELS] : outranked_suffix[PREFIX_LEVELS];
   assign held_from = held_suffix[PREFIX_LEVELS];
+  assign spare_from = spare_suffix[PREFIX_LEVELS];
 
   // Insertion
-  // A full list removes its last superseded entry, else, for a candidate that is not blocked, its last held
-  // entry, else its last entry when that scores worse. When the removed entry lies ahead of the insertion
-  // point, the entries between it and that point move up one place, otherwise the entries from the
-  // insertion point to the removed one move back. A marked entry scores worse than the candidate, so it lies
-  // behind the insertion point, and only moved entries take marks.
+  // A full list removes its last superseded entry, else its last spare entry, else, for a candidate that is
+  // not blocked, its last held entry, else its last entry when that scores worse. A spare candidate removes
+  // nothing, so it is dropped by a full list. When the removed entry lies ahead of the insertion point, the
+  // entries between it and that point move up one place, otherwise the entries from the insertion point to
+  // the removed one move back. A marked entry scores worse than the candidate, so it lies behind the
+  // insertion point, and only moved entries take marks.
   logic         full;
+  logic         spare_candidate;
+  logic         use_spare;
   logic         use_held;
   logic [N-1:0] removable;
   logic [N:0]   remove_from;
@@ -194,12 +208,15 @@ module site_list #(
   logic         accept;
 
   assign full = entry_valid[N-1];
-  assign use_held = ~blocked & ~marked_from[0];
-  assign removable = marked | (held & {N{use_held}});
-  assign remove_from = marked_from | (held_from & {(N+1){use_held}});
+  assign spare_candidate = blocked & shadowed;
+  assign use_spare = ~marked_from[0];
+  assign use_held = ~blocked & ~marked_from[0] & ~spare_from[0];
+  assign removable = marked | (spare & {N{use_spare}}) | (held & {N{use_held}});
+  assign remove_from = marked_from | (spare_from & {(N+1){use_spare}}) | (held_from & {(N+1){use_held}});
   assign remove_entry = full & remove_from[0];
   assign move_up = remove_entry & ~(|(removable & ~ahead));
-  assign accept = candidate_valid & ~(blocked & shadowed) & (~full | remove_from[0] | (~blocked & ~ahead[N-1]));
+  assign accept = candidate_valid
+                & (~full | (~spare_candidate & (remove_from[0] | (~blocked & ~ahead[N-1]))));
 
   // Place selects
   // ahead_before[i] and ahead_behind[i] are the ahead bits of entries i - 1 and i + 1, with the head
@@ -256,6 +273,7 @@ module site_list #(
     logic       next_valid;
     logic       next_superseded;
     logic       next_held;
+    logic       next_spare;
     logic [3:0] next_score;
     logic [8:0] next_row;
     logic [6:0] next_col;
@@ -264,6 +282,7 @@ module site_list #(
     assign next_valid = (i == N - 1) ? 1'b0 : entry_valid[NEXT];
     assign next_superseded = (i == N - 1) ? 1'b0 : entry_superseded[NEXT];
     assign next_held = (i == N - 1) ? 1'b0 : entry_held[NEXT];
+    assign next_spare = (i == N - 1) ? 1'b0 : entry_spare[NEXT];
     assign next_score = entry_score[NEXT];
     assign next_row = entry_row[NEXT];
     assign next_col = entry_col[NEXT];
@@ -273,28 +292,34 @@ module site_list #(
         entry_valid[i] <= 1'b0;
         entry_superseded[i] <= 1'b0;
         entry_held[i] <= 1'b0;
+        entry_spare[i] <= 1'b0;
       end else if (frame_start) begin
         entry_valid[i] <= 1'b0;
         entry_superseded[i] <= 1'b0;
         entry_held[i] <= 1'b0;
+        entry_spare[i] <= 1'b0;
       end else if (accept) begin
         if (take_new[i]) begin
           entry_valid[i] <= 1'b1;
           entry_superseded[i] <= 1'b0;
-          entry_held[i] <= blocked;
+          entry_held[i] <= blocked & ~shadowed;
+          entry_spare[i] <= spare_candidate;
         end else if (take_previous[i]) begin
           entry_valid[i] <= entry_valid[PREVIOUS];
           entry_superseded[i] <= marked[PREVIOUS];
           entry_held[i] <= entry_held[PREVIOUS];
+          entry_spare[i] <= entry_spare[PREVIOUS];
         end else if (take_next[i]) begin
           entry_valid[i] <= next_valid;
           entry_superseded[i] <= marked[NEXT];
           entry_held[i] <= next_held;
+          entry_spare[i] <= next_spare;
         end
       end else if (shift_out) begin
         entry_valid[i] <= next_valid;
         entry_superseded[i] <= next_superseded;
         entry_held[i] <= next_held;
+        entry_spare[i] <= next_spare;
       end
     end
 
