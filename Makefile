@@ -386,12 +386,11 @@ finish-engine: route-engine
 
 # Clock balance and hold on the extracted routes
 # Three rounds, each on the previous one's extraction: the first repairs with buffers, the last two only
-# resize. In RC14 the second round's reroute left one strip configuration net, 1,950 um long, 3% over its
-# load and slew limits, which the third round's upsizing mends.
+# resize, because a reroute can leave a long net just over its load and slew limits.
 eco-engine: finish-engine
-	$(call stage,$(ENGINE_PNR),7_eco,$(STAGES)/routed_eco.tcl,$(ENGINE_PNR)/6_final.odb $(ENGINE_PNR)/6_final_slow.spef $(ENGINE_PNR)/6_final_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=6_final ECO_TO=7_eco CLOCK_HOLD='^clk_(trunk|feed|pad|tap)_')
-	$(call stage,$(ENGINE_PNR),8_eco,$(STAGES)/routed_eco.tcl,$(ENGINE_PNR)/7_eco.odb $(ENGINE_PNR)/7_eco_slow.spef $(ENGINE_PNR)/7_eco_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=7_eco ECO_TO=8_eco ECO_RESIZE_ONLY=1 CLOCK_HOLD='^clk_(trunk|feed|pad|tap)_')
-	$(call stage,$(ENGINE_PNR),9_eco,$(STAGES)/routed_eco.tcl,$(ENGINE_PNR)/8_eco.odb $(ENGINE_PNR)/8_eco_slow.spef $(ENGINE_PNR)/8_eco_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=8_eco ECO_TO=9_eco ECO_RESIZE_ONLY=1 CLOCK_HOLD='^clk_(trunk|feed|pad|tap)_')
+	$(call stage,$(ENGINE_PNR),7_eco,$(STAGES)/routed_eco.tcl,$(ENGINE_PNR)/6_final.odb $(ENGINE_PNR)/6_final_slow.spef $(ENGINE_PNR)/6_final_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl $(STAGES)/clock_rule.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=6_final ECO_TO=7_eco CLOCK_HOLD='^clk_(trunk|feed|pad|tap)_')
+	$(call stage,$(ENGINE_PNR),8_eco,$(STAGES)/routed_eco.tcl,$(ENGINE_PNR)/7_eco.odb $(ENGINE_PNR)/7_eco_slow.spef $(ENGINE_PNR)/7_eco_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl $(STAGES)/clock_rule.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=7_eco ECO_TO=8_eco ECO_RESIZE_ONLY=1 CLOCK_HOLD='^clk_(trunk|feed|pad|tap)_')
+	$(call stage,$(ENGINE_PNR),9_eco,$(STAGES)/routed_eco.tcl,$(ENGINE_PNR)/8_eco.odb $(ENGINE_PNR)/8_eco_slow.spef $(ENGINE_PNR)/8_eco_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl $(STAGES)/clock_rule.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=8_eco ECO_TO=9_eco ECO_RESIZE_ONLY=1 CLOCK_HOLD='^clk_(trunk|feed|pad|tap)_')
 
 gds-engine: eco-engine gds-strip
 	$(call stream,build/hazard_engine,hazard_engine,$(CURDIR)/$(STRIP_VIEWS)/hazard_strip.lef,$(CURDIR)/build/hazard_strip/final.gds,9_eco)

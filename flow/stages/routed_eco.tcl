@@ -53,11 +53,10 @@ foreach net [$block getNets] {
     list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
   }]]
 }
+# Incremental routes
 # The engine's incremental routes allow a residue of overflow, as its route stage does, and leave it to the
-# detailed router: RC17's third round stopped at the end of its incremental route with GRT-0232, after
-# hold buffers and a split clock leaf in the west margin. The antenna repair's own incremental route
-# allows it too: without that, its guides are marked congested and the detailed router refuses them
-# (DRT-0352, RC17's third round run again with the allowance on the ECO's routes alone).
+# detailed router, since the west margin has none to spare (GRT-0232 otherwise). The antenna repair's own
+# incremental route needs the same option, or the detailed router refuses its congested guides (DRT-0352).
 set incremental_options [expr {$engine ? {-allow_congestion} : {}}]
 global_route -start_incremental {*}$incremental_options
 
@@ -76,8 +75,9 @@ if {$engine} {
 
 # Slew and load
 # As in the route stage, with the scan controls free, every net held to sign-off's own limits and the
-# hand-built trunk left alone. The extraction is the one that sign-off reads, so the margins are smaller. The region trees are repaired for slew: in SOE6 a leaf of channel 2 reached
-# 196 ps at the typical corner on the extracted routes, which the global-route wires had not shown.
+# hand-built trunk left alone. The extraction is the one that sign-off reads, so the margins are smaller.
+# The region trees are repaired for slew too, since their extracted wires can exceed what the global-route
+# estimate showed.
 set ::SIGNOFF_MODE flow
 unset_case_analysis [get_ports {scan_enable test_mode}]
 read_sdc $::env(SDC)
@@ -92,20 +92,20 @@ foreach net [$block getNets] {
 }
 
 # A net that a round creates has no parasitics until the next round extracts it. The last round therefore
-# inserts no buffer smaller than sg13g2_buf_4: in SOE6 a sg13g2_buf_1 repeater that it inserted drove 3.48 ns
-# of slew.
+# inserts no buffer smaller than sg13g2_buf_4, since a small repeater timed without wires can drive several
+# nanoseconds of slew once extracted.
 set resize_only [expr {[info exists ::env(ECO_RESIZE_ONLY)] && $::env(ECO_RESIZE_ONLY)}]
 if {$resize_only} {
   set_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
 }
-# The margins are 10%: on RC13's finished engine, 20% flagged 68 nets where sign-off found 12 pins over, and
-# every buffer so added costs a reroute.
+# The margins are 10%, because each buffer added costs a reroute and 20% flagged several times the nets that
+# sign-off finds over.
 repair_design -slew_margin 10 -cap_margin 10
 
 # Drivers still over a limit
-# In the last round a buffer that still drives a pin over its load or slew limit is upsized in place.
-# repair_design left place3985, a sg13g2_buf_1 with 790 um of wire to a strip pin, at 0.30 pF against
-# 0.30 pF (sign-off read 303.7 fF). Other drivers are listed only.
+# In the last round a buffer that still drives a pin over its load or slew limit is upsized in place,
+# because repair_design can leave a small buffer with a long wire exactly at its limit. Other drivers are
+# listed only.
 if {$resize_only} {
   sta::redirect_string_begin
   report_check_types -max_capacitance -max_slew -violators
@@ -142,15 +142,10 @@ if {$resize_only} {
 
 # Clock leaves
 # repair_design leaves the clock tree alone. A leaf whose register pins see more than 0.2 ns of slew at the
-# slow corner, about 135 ps at the typical corner, gets a second buffer beside its farther half: in SOE6 one
-# leaf of channel 2 reached 196 ps at the typical corner on the extracted routes, against sign-off's 150 ps.
-set split_leaves 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [regexp $::env(CLOCK_HOLD) [$net getName]]} {
-    continue
-  }
-  set sinks {}
+# slow corner, about 135 ps at the typical corner against sign-off's 150 ps, is treated here.
+proc clock_leaf_sinks {net} {
   set driver ""
+  set sinks {}
   set worst 0.0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -161,15 +156,134 @@ foreach net [$block getNets] {
       set worst [expr {max($worst, [get_property $pin slew_max_rise])}]
     }
   }
+  return [list $driver $sinks $worst]
+}
+
+# Instance names as the timer prints them, without the escapes of the database
+proc clock_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+proc clock_distance {a b} {
+  lassign [$a getAvgXY] found xa ya
+  lassign [$b getAvgXY] found xb yb
+  return [expr {abs($xa - $xb) + abs($ya - $yb)}]
+}
+
+# Registers on the engine's port paths, and the clock gates above them
+proc clock_port_sinks {} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk scan_enable test_mode}} {
+      lappend inputs $port
+    }
+  }
+  # Each search frees the paths of the one before, so each is read before the next.
+  set registers [dict create]
+  foreach search [list [list -from $inputs -endpoint_path_count 1] \
+      [list -to [all_outputs] -endpoint_path_count 50 -unique_paths_to_endpoint]] {
+    foreach path [find_timing_paths {*}$search -path_delay max -group_path_count 5000] {
+      foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+        if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+          dict set registers [get_full_name $cell] 1
+        }
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  set sinks $registers
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set nets [list [[$inst findITerm GCLK] getNet]]
+    while {[llength $nets] > 0} {
+      set following {}
+      foreach net $nets {
+        if {$net eq "NULL"} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          set load [$iterm getInst]
+          if {[$iterm isOutputSignal] || $load eq $inst} {
+            continue
+          }
+          if {[dict exists $registers [clock_name $load]]} {
+            dict set sinks [clock_name $inst] 1
+          } elseif {[string match sg13g2_buf_* [[$load getMaster] getName]]} {
+            lappend following [[$load findITerm X] getNet]
+          }
+        }
+      }
+      set nets $following
+    }
+  }
+  return $sinks
+}
+
+# The engine's long leaves are limited by their sg13g2_buf_4 drivers rather than by their wires, since near and
+# far registers see the same slew. The driver is therefore upsized first, in every round. The leaf keeps its
+# extracted wires, so the slew is read again on them. Only the buffer round then splits a leaf that is still
+# over, because a split's new net has no parasitics until the next round extracts it.
+set leaf_upsize {sg13g2_buf_1 sg13g2_buf_8 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8}
+set port_sinks ""
+set upsized_leaves 0
+set split_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [regexp $::env(CLOCK_HOLD) [$net getName]]} {
+    continue
+  }
+  lassign [clock_leaf_sinks $net] driver sinks worst
   if {$driver eq "" || $worst <= 0.2 || [llength $sinks] < 2} {
     continue
   }
-  lassign [$driver getAvgXY] found x0 y0
-  set ranked [lsort -real -decreasing -index 0 [lmap iterm $sinks {
-    lassign [$iterm getAvgXY] found x y
-    list [expr {abs($x - $x0) + abs($y - $y0)}] $iterm
-  }]]
-  set far [lmap entry [lrange $ranked 0 [expr {[llength $ranked] / 2 - 1}]] {lindex $entry 1}]
+  set driver_inst [$driver getInst]
+  set master [[$driver_inst getMaster] getName]
+  if {[dict exists $leaf_upsize $master]} {
+    set cell [get_cells -of_objects [sta::find_pin "[$driver_inst getName]/[[$driver getMTerm] getName]"]]
+    replace_cell $cell [lindex [get_lib_cells */[dict get $leaf_upsize $master]] 0]
+    set before $worst
+    lassign [clock_leaf_sinks $net] driver sinks worst
+    puts [format "eco: clock leaf %s at %.3f ns, %s upsized from %s to %s, %.3f ns on the extracted wires" \
+      [$net getName] $before [$driver_inst getName] $master [dict get $leaf_upsize $master] $worst]
+    incr upsized_leaves
+    if {$worst <= 0.2} {
+      continue
+    }
+  }
+  if {$resize_only} {
+    puts [format "eco: clock leaf %s still at %.3f ns, not split in a resize-only round" [$net getName] $worst]
+    continue
+  }
+
+  # Split
+  # The moved registers are those nearest to the register farthest from the driver: at most half of the
+  # leaf, each nearer to that register than to the driver, so the new buffer stands among them. A register
+  # on a port path, or a gate above one, stays on the driver, so that no cell is added ahead of it.
+  if {$port_sinks eq ""} {
+    set port_sinks [clock_port_sinks]
+  }
+  set movable [lmap iterm $sinks {
+    if {[dict exists $port_sinks [clock_name [$iterm getInst]]]} continue
+    set iterm
+  }]
+  if {[llength $movable] == 0} {
+    puts [format "eco: clock leaf %s still at %.3f ns, only port registers, not split" [$net getName] $worst]
+    continue
+  }
+  set seed [lindex [lsort -real -decreasing -index 0 [lmap iterm $movable {
+    list [clock_distance $iterm $driver] $iterm
+  }]] 0 1]
+  set far {}
+  foreach entry [lsort -real -index 0 [lmap iterm $movable {list [clock_distance $iterm $seed] $iterm}]] {
+    lassign $entry distance iterm
+    if {[llength $far] >= max(1, [llength $sinks] / 2)} {
+      break
+    }
+    if {$iterm eq $seed || $distance < [clock_distance $iterm $driver]} {
+      lappend far $iterm
+    }
+  }
   set x 0.0
   set y 0.0
   foreach iterm $far {
@@ -188,11 +302,11 @@ foreach net [$block getNets] {
   }
   $buffer setLocation [expr {int($x * $clock_dbu)}] [expr {int($y * $clock_dbu)}]
   $buffer setPlacementStatus PLACED
-  puts [format "eco: clock leaf %s at %.3f ns, %d of %d registers moved to a new buffer" [$net getName] $worst \
-    [llength $far] [llength $sinks]]
+  puts [format "eco: clock leaf %s at %.3f ns, %d of %d registers moved to a new buffer at (%.1f, %.1f) um" \
+    [$net getName] $worst [llength $far] [llength $sinks] $x $y]
   incr split_leaves
 }
-puts "eco: $split_leaves clock leaves split"
+puts "eco: $upsized_leaves clock leaf drivers upsized, $split_leaves clock leaves split"
 
 # Setup and hold
 # Hold on the shift paths first with the scan controls free, then setup and hold in func, as in the
@@ -201,7 +315,10 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 10
 set ::SIGNOFF_MODE func
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp
+# A round's reroute can take 0.1 ns off the setup slack that its repair saw, and more in the buffer round,
+# whose new nets are timed without wires. The buffer round therefore repairs to 0.15 ns and the resize-only
+# rounds to 0.1 ns.
+repair_timing -setup -setup_margin [expr {$resize_only ? 0.1 : 0.15}] -skip_last_gasp
 if {$resize_only} {
   unset_dont_use [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
 }
