@@ -10,9 +10,10 @@ shape and position, the supply straps with their openings and the port budgets a
 (``make check-abstract`` compares both abstracts with 1.1's pin tables and shape lists), and function and
 latency are unchanged, but for the three repairs at the head of this list. What changed:
 
-- The strip list keeps a candidate that a nearby entry blocks as a held entry, and presents every entry at
-  readout, so that a site is no longer lost when the entry that blocked it is superseded later
-  (specification, Site selection; doc/design_review.rst, rows NR-1 to NR-7).
+- The strip list keeps a candidate that a nearby entry blocks as a held entry, and the rest of its plateau
+  as spare entries, and presents every entry at readout, so that a site is no longer lost when the entry
+  that blocked it is superseded later while the list has a place for it (specification, Strip list;
+  doc/design_review.rst, rows NR-1 to NR-7 and SE-1 to SE-8).
 - A memory test request is the rising edge of ``bist_start``, so a pulse of any length asks for one test.
 - ``bist_done`` and ``bist_fail`` fall at the edge that grants a test, and a request held during a test
   is granted once that test's result has shown for a cycle (interface, Memory test).

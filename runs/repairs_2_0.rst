@@ -34,6 +34,32 @@ On the mended RTL every run passes at both levels (B4). ``make site-list-random`
 candidate streams through site_list and compared every readout with the model: no mismatch (SL1), while
 release 1.1's site_list differs in 146 of 400.
 
+Plateau sites behind a held entry
+---------------------------------
+
+The held-entry rule still lost a site on flat ground. With y moved 23 columns east (case plateau_revival,
+y at (67, 155)), the core of x arrived blocked by A: (32, 193) became a held entry and every later cell of
+that plateau was dropped as near a held entry of equal score. y then superseded A, (32, 163) and
+(32, 193) from 38 columns away, but not (32, 195), 40 columns away, which was gone. The frame listed
+(67, 155) 0 and (312, 172) 9, with six places of the strip list free when (32, 195) came. The rule's text
+called this its limit (NR-1). The new rule keeps such a candidate as a spare entry in a free place
+(specification, Strip list; doc/design_review.rst, SE-1 to SE-8), and the model, the greedy choice over
+the frame and the mended RTL list (67, 155) 0, (32, 195) 6 and (312, 172) 9. On 386a26b's RTL, before the
+mend, the bench (``signoff run --only bench``) gave:
+
+.. code-block:: text
+
+   ERROR case plateau_revival, cycle 80562: word 63505 (frame 0 list word 1) is 002670ac ..., expected 001840c3
+   ERROR case plateau_revival, cycle 80563: word 63506 (frame 0 list word 2) is 80010002 ..., expected 002670ac
+   ERROR case plateau_revival, 1 expected words not seen, from word 63507 (80010003 tlast 1 tuser 10)
+
+and every other case passed. On b30c3db every case passes, and ``make site-list-random`` (2,000 streams)
+finds no mismatch against the model, while 386a26b's site_list differs in 291 of them. Regenerating every
+case changed no other case file, because later free candidates remove the held and spare entries of the
+other cases before their frames end. Three clauses of the rule (a spare candidate near a spare entry, a
+held candidate in a spare place, spare entries removed before held ones) leave this frame's output as it
+is, so only the model's unit tests and the random streams reach them.
+
 Area and timing of the strip
 ----------------------------
 
