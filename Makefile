@@ -13,8 +13,8 @@ ifeq ($(CHECK_STAGE),6_final)
   STRIP_SPEF_fast ?= build/signoff/hazard_strip/parasitics/fast_1p32V_m40C.spef
   ENGINE_SPEF_slow ?= build/signoff/hazard_engine/parasitics/slow_1p08V_125C.spef
   ENGINE_SPEF_fast ?= build/signoff/hazard_engine/parasitics/fast_1p32V_m40C.spef
-  ENGINE_CHECK_NETLIST ?= build/hazard_engine/pnr/9_eco.v
-  ENGINE_CHECK_ODB ?= build/hazard_engine/pnr/9_eco.odb
+  ENGINE_CHECK_NETLIST ?= build/hazard_engine/pnr/10_eco.v
+  ENGINE_CHECK_ODB ?= build/hazard_engine/pnr/10_eco.odb
   STRIP_CHECK_NETLIST ?= build/hazard_strip/pnr/8_eco.v
   STRIP_CHECK_ODB ?= build/hazard_strip/pnr/8_eco.odb
 endif
@@ -385,15 +385,17 @@ finish-engine: route-engine
 	$(call stage,$(ENGINE_PNR),6_finish,$(STAGES)/finish.tcl,$(ENGINE_PNR)/5_route.odb flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS),$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5)
 
 # Clock balance and hold on the extracted routes
-# Three rounds, each on the previous one's extraction: the first repairs with buffers, the last two only
-# resize, because a reroute can leave a long net just over its load and slew limits.
+# Four rounds, each on the previous one's extraction: the first repairs with buffers, the last three only
+# resize. A round that still buffers a net over its fanout, load or slew limit leaves that net untimed
+# until the next round extracts it, so the last round checks the third's.
 eco-engine: finish-engine
 	$(call stage,$(ENGINE_PNR),7_eco,$(STAGES)/routed_eco.tcl,$(ENGINE_PNR)/6_final.odb $(ENGINE_PNR)/6_final_slow.spef $(ENGINE_PNR)/6_final_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl $(STAGES)/clock_rule.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=6_final ECO_TO=7_eco CLOCK_HOLD='^clk_(trunk|feed|pad|tap)_')
 	$(call stage,$(ENGINE_PNR),8_eco,$(STAGES)/routed_eco.tcl,$(ENGINE_PNR)/7_eco.odb $(ENGINE_PNR)/7_eco_slow.spef $(ENGINE_PNR)/7_eco_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl $(STAGES)/clock_rule.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=7_eco ECO_TO=8_eco ECO_RESIZE_ONLY=1 CLOCK_HOLD='^clk_(trunk|feed|pad|tap)_')
 	$(call stage,$(ENGINE_PNR),9_eco,$(STAGES)/routed_eco.tcl,$(ENGINE_PNR)/8_eco.odb $(ENGINE_PNR)/8_eco_slow.spef $(ENGINE_PNR)/8_eco_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl $(STAGES)/clock_rule.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=8_eco ECO_TO=9_eco ECO_RESIZE_ONLY=1 CLOCK_HOLD='^clk_(trunk|feed|pad|tap)_')
+	$(call stage,$(ENGINE_PNR),10_eco,$(STAGES)/routed_eco.tcl,$(ENGINE_PNR)/9_eco.odb $(ENGINE_PNR)/9_eco_slow.spef $(ENGINE_PNR)/9_eco_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl $(STAGES)/clock_rule.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=9_eco ECO_TO=10_eco ECO_RESIZE_ONLY=1 CLOCK_HOLD='^clk_(trunk|feed|pad|tap)_')
 
 gds-engine: eco-engine gds-strip
-	$(call stream,build/hazard_engine,hazard_engine,$(CURDIR)/$(STRIP_VIEWS)/hazard_strip.lef,$(CURDIR)/build/hazard_strip/final.gds,9_eco)
+	$(call stream,build/hazard_engine,hazard_engine,$(CURDIR)/$(STRIP_VIEWS)/hazard_strip.lef,$(CURDIR)/build/hazard_strip/final.gds,10_eco)
 
 # Sign-off of both levels, strip first
 .PHONY: signoff-strip signoff-engine signoff

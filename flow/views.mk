@@ -5,7 +5,7 @@ HANDOFF := build/handoff
 
 # Engine views, one session a corner
 # ENGINE_VIEW_EXTRACT=0 estimates the wires instead, for a database that is not routed.
-ENGINE_VIEW_ODB ?= $(ENGINE_PNR)/9_eco.odb
+ENGINE_VIEW_ODB ?= $(ENGINE_PNR)/10_eco.odb
 ENGINE_VIEW_EXTRACT ?= 1
 engine_view = $(call stage,$(ENGINE_PNR),6_views_$(1),$(STAGES)/engine_views.tcl,$(ENGINE_VIEW_ODB) \
   flow/constraints/hazard_engine.sdc $(STRIP_VIEWS)/hazard_strip.lef $(STRIP_VIEWS)/hazard_strip_$(1).lib,\

@@ -278,7 +278,7 @@ check-clock-rule-all:
 
 # Chains of sg13g2_buf_1 on near-critical paths of the engine (a report), on the last ECO round's database
 # and extraction
-ENGINE_CHAIN_STAGE ?= 9_eco
+ENGINE_CHAIN_STAGE ?= 10_eco
 .PHONY: buffer-chains
 buffer-chains:
 	@mkdir -p $(CHECK_OUT)
