@@ -385,14 +385,14 @@ finish-engine: route-engine
 	$(call stage,$(ENGINE_PNR),6_finish,$(STAGES)/finish.tcl,$(ENGINE_PNR)/5_route.odb flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS),$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5)
 
 # Clock balance and hold on the extracted routes
-# Four rounds, each on the previous one's extraction: the first repairs with buffers, the last three only
-# resize. A round that still buffers a net over its fanout, load or slew limit leaves that net untimed
-# until the next round extracts it, so the last round checks the third's.
+# Four rounds, each on the previous one's extraction: the first repairs with buffers, the next two only
+# resize but may still buffer a net over its fanout, load or slew limit, and the last adds no buffer for
+# such a net, so that every net it times has wires.
 eco-engine: finish-engine
 	$(call stage,$(ENGINE_PNR),7_eco,$(STAGES)/routed_eco.tcl,$(ENGINE_PNR)/6_final.odb $(ENGINE_PNR)/6_final_slow.spef $(ENGINE_PNR)/6_final_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl $(STAGES)/clock_rule.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=6_final ECO_TO=7_eco CLOCK_HOLD='^clk_(trunk|feed|pad|tap)_')
 	$(call stage,$(ENGINE_PNR),8_eco,$(STAGES)/routed_eco.tcl,$(ENGINE_PNR)/7_eco.odb $(ENGINE_PNR)/7_eco_slow.spef $(ENGINE_PNR)/7_eco_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl $(STAGES)/clock_rule.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=7_eco ECO_TO=8_eco ECO_RESIZE_ONLY=1 CLOCK_HOLD='^clk_(trunk|feed|pad|tap)_')
 	$(call stage,$(ENGINE_PNR),9_eco,$(STAGES)/routed_eco.tcl,$(ENGINE_PNR)/8_eco.odb $(ENGINE_PNR)/8_eco_slow.spef $(ENGINE_PNR)/8_eco_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl $(STAGES)/clock_rule.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=8_eco ECO_TO=9_eco ECO_RESIZE_ONLY=1 CLOCK_HOLD='^clk_(trunk|feed|pad|tap)_')
-	$(call stage,$(ENGINE_PNR),10_eco,$(STAGES)/routed_eco.tcl,$(ENGINE_PNR)/9_eco.odb $(ENGINE_PNR)/9_eco_slow.spef $(ENGINE_PNR)/9_eco_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl $(STAGES)/clock_rule.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=9_eco ECO_TO=10_eco ECO_RESIZE_ONLY=1 CLOCK_HOLD='^clk_(trunk|feed|pad|tap)_')
+	$(call stage,$(ENGINE_PNR),10_eco,$(STAGES)/eco_final.tcl,$(ENGINE_PNR)/9_eco.odb $(STAGES)/routed_eco.tcl $(ENGINE_PNR)/9_eco_slow.spef $(ENGINE_PNR)/9_eco_fast.spef flow/constraints/hazard_engine.sdc $(ENGINE_VIEW_INPUTS) $(STAGES)/clock_balance.tcl $(STAGES)/clock_rule.tcl,$(ENGINE_ENV) THREADS=8 MIN_LAYER=Metal2 MAX_LAYER=Metal5 ECO_FROM=9_eco ECO_TO=10_eco ECO_RESIZE_ONLY=1 CLOCK_HOLD='^clk_(trunk|feed|pad|tap)_')
 
 gds-engine: eco-engine gds-strip
 	$(call stream,build/hazard_engine,hazard_engine,$(CURDIR)/$(STRIP_VIEWS)/hazard_strip.lef,$(CURDIR)/build/hazard_strip/final.gds,10_eco)
