@@ -267,7 +267,7 @@ clock-report:
 ANTENNA_OUT := build/checks/antenna_strict
 ANTENNA_LIST_RATIO := 150
 .PHONY: antenna-strict antenna-nets antenna-nets-fails
-antenna-strict:
+antenna-strict: handoff
 	@mkdir -p $(ANTENNA_OUT)
 	@$(PYTHON) flow/checks/antenna_strict.py $(HANDOFF)/hazard_strip/hazard_strip.gds hazard_strip $(ANTENNA_OUT)/hazard_strip \
 	  --threads $(THREADS) --list-above $(ANTENNA_LIST_RATIO) > $(ANTENNA_OUT)/hazard_strip.out 2>&1 & strip=$$!; \
@@ -286,13 +286,13 @@ antenna-strict:
 # make antenna-strict antenna-nets HANDOFF=<1.0 folder> ANTENNA_ODB=build/hazard_strip/pnr/6_final.odb ANTENNA_RELEASE=1_0
 ANTENNA_ODB ?= build/hazard_strip/final.odb
 ANTENNA_RELEASE ?= 2_0
-antenna-nets:
+antenna-nets: antenna-strict
 	$$PYTHON_EXE flow/checks/antenna_trace.py $(HANDOFF)/hazard_strip/hazard_strip.gds hazard_strip $(ANTENNA_ODB) \
 	  $(ANTENNA_OUT)/hazard_strip/hazard_strip_antenna_list.json runs/antenna_nets_$(ANTENNA_RELEASE).txt
 
 # The trace must reject a gate location on no gate and a memory-internal gate whose net reaches no pin.
 # Both cases hold release 1.0's coordinates, which a metal-only ECO keeps.
-antenna-nets-fails:
+antenna-nets-fails: handoff
 	@mkdir -p $(ANTENNA_OUT)
 	@for case in no_gate no_pin; do \
 	  status=0; $$PYTHON_EXE flow/checks/antenna_trace.py $(HANDOFF)/hazard_strip/hazard_strip.gds hazard_strip \
@@ -434,7 +434,7 @@ supply-sources-check: views-engine
 	  || { echo "signoff/hazard_engine.sources.toml differs from the built abstract: run make supply-sources"; exit 1; }
 	@echo "signoff/hazard_engine.sources.toml matches the built abstract"
 
-check-supply-access:
+check-supply-access: handoff
 	$(PYTHON) flow/checks/check_supply_access.py $(HANDOFF)/hazard_engine/hazard_engine.lef hazard_engine
 
 check-supply-access-fails:

@@ -200,7 +200,7 @@ macro-hold-fails: build/hazard_strip/pnr/$(FAILS_STAGE).odb
 ABSTRACT_LEVELS := hazard_strip hazard_engine
 
 .PHONY: check-abstract check-abstract-fails
-check-abstract:
+check-abstract: handoff
 	@failed=0; for level in $(ABSTRACT_LEVELS); do \
 	  $(PYTHON) $(CHECKS)/check_abstract.py $(HANDOFF)/$$level/$$level.lef runs/pins_$$level.txt \
 	    runs/pin_shapes_$$level.txt || failed=1; \
