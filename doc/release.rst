@@ -40,14 +40,14 @@ latency are unchanged, but for the three repairs at the head of this list. What 
 What was run
 ~~~~~~~~~~~~
 
-With the three repairs, RC17 (``make -j2 signoff`` in a clean clone of 55535f0, its engine's third ECO
-round run by hand with 08b2092 and 458c6f8) gave SIGNOFF PASS for the strip with RC16's figures: 29 checks,
-power 50.55 mW, cell area 379,347 um2, setup +0.811 ns, hold +0.057 ns. The engine's sign-off read SIGNOFF
-FAIL: 27 checks passed, failed slack (setup -0.008 ns at one endpoint) and clocks (port skew 0.764 ns on
-one register against 0.5, clock slew 215 ps at four pins at typical against 150), open goals (cell area
-275,344 um2 against 257,000); power 214.95 mW, hold +0.056 ns. Release 2.0 is not signed off at the engine
-(README, Open items; runs/runs.rst, RC17), and the project checks were not run on it. runs/repairs_2_0.rst
-gives the runs and tests of the repairs. The rest of this section is from before them.
+With the three repairs and the spare entries of the strip list, RC18 (``make -j2 signoff`` in a clean clone
+of b30c3db, taken on to a4735f8 as runs/runs.rst describes) gave SIGNOFF PASS for the strip: 29 checks,
+power 50.55 mW, cell area 381,367 um2, setup +0.416 ns, hold +0.053 ns. The engine's sign-off read SIGNOFF
+OPEN: 29 checks passed, and the one open item is the cell-area goal (274,379 um2 against 257,000), which
+signoff/pending lists; power 213.80 mW, setup +0.165 ns, hold +0.057 ns, port skew 0.328 ns, clock slew
+146.1 ps at typical. Release 2.0 is therefore signed off at the strip and not at the engine (README, Open
+items). runs/repairs_2_0.rst gives the runs and tests of the repairs. The rest of this section is from
+before them.
 
 RC14, ``make -j2 signoff`` in a clean clone with an empty build folder, started on 0ad4200 and taken on to
 0fc487f as runs/runs.rst describes. It gave SIGNOFF PASS for the strip (29 checks; power 50.51 mW, cell
@@ -63,7 +63,7 @@ the bench with 1.1's RTL beside the new RTL: no mismatch. CI9 passed on c996050 
 Figures
 ~~~~~~~
 
-The strip's and the engine's are in the README (RC17); runs/power.rst holds SF1's split of the engine's power. The strip's margins at every mode and corner, from RC13's sign-off,
+The strip's and the engine's are in the README (RC18); runs/power.rst holds SF1's split of the engine's power. The strip's margins at every mode and corner, from RC13's sign-off,
 stand beside 1.1's where 1.1's record has them (runs/paths, the binding corners only). Slacks in ns:
 
 =====  ======  ================  =============  ===============  ============

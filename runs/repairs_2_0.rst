@@ -1,9 +1,10 @@
 Site list and memory-test repairs
 =================================
 
-Three faults of the RTL, present in release 1.1 and in 2.0 up to 55fabd7, were mended at both levels and
-laid out again: the strip in RC16 and RC17 (signed off), the engine in RC17 (sign-off failed on slack and
-clocks). Each has a bench test that fails on 55fabd7's RTL and passes on the mended RTL.
+Three faults of the RTL, present in release 1.1 and in 2.0 up to 55fabd7, were mended at both levels, and
+the strip list's rule was mended again for plateau sites behind a held entry. Both levels were laid out
+with every repair in RC18: the strip signed off (SIGNOFF PASS), and the engine's sign-off is OPEN on its
+cell-area goal alone. Each fault has a bench test that fails on the RTL before its mend and passes after.
 
 Faults and tests
 ----------------
@@ -176,7 +177,29 @@ at fast on one shift path into the decoder, which the third round repairs. That 
 incremental route (GRT-0232) and ran again by hand with 08b2092 and 458c6f8. On its extraction setup read
 -0.01 ns on the same head compare, and the engine's sign-off failed: setup -0.008 ns there, and the clock
 check on one register's port skew and four pins' clock slew, both on clock leaves that the ECO rounds had
-split (runs/runs.rst, RC17). The engine has no sign-off with the repairs.
+split (runs/runs.rst, RC17).
+
+RC18 laid both levels out with the spare entries (runs/runs.rst gives its stages). Every ECO round now
+upsizes the driver of a clock leaf over 0.2 ns at slow before it splits anything, and splits only in the
+first round, around the sink farthest from the driver and never ahead of a port register; the first
+round upsized three leaf drivers and split none. Two more faults of the flow showed on the way. The
+route stage's antenna repair stopped on the residue of overflow that the stage allows (GRT-0232), which
+the route hook now lets it leave to the detailed router, with Metal3's reserve at 0.3. And the antenna
+diodes that each round adds count as loads, so repair_design buffered one net of the same fanout tree in
+every round and timed it without wires: the third round read -0.45 ns on its extraction after +0.07 ns
+on the second's. A fourth round (eco_final.tcl) resizes only, with no repair_design and no buffering in
+its setup repair:
+
+.. code-block:: text
+
+   round  added  resized  setup (ns)  hold (ns)
+   1      14     5        -1.36       +0.06
+   2      2      4        +0.07       +0.06
+   3      1      0        -0.45       +0.06
+   4      0      2        +0.17       +0.06
+
+Sign-off on the fourth round read setup +0.165 ns, hold +0.057 ns, port skew 0.328 ns and clock slew
+146.1 ps at typical, and SIGNOFF OPEN with the cell-area goal (274,379 um2) as its one open item.
 
 Checks not run
 --------------

@@ -31,18 +31,18 @@ hazard_engine_eco1,timed_endpoints,13131
 hazard_engine_eco1,wire_length_um,2.08807e+06
 hazard_strip,bench_frame_cycles,81032
 hazard_strip,bench_latency_cycles,1912
-hazard_strip,cell_area_um2,379347
+hazard_strip,cell_area_um2,381367
 hazard_strip,core_area_um2,1.66172e+06
 hazard_strip,die_area_um2,1.7278e+06
 hazard_strip,excepted_endpoints,0
 hazard_strip,exceptions,4
-hazard_strip,hold_slack_ns,0.057314
+hazard_strip,hold_slack_ns,0.053008
 hazard_strip,period_ns,8.47
-hazard_strip,power_mw,50.5528
-hazard_strip,setup_slack_ns,0.810765
-hazard_strip,synth_cells,16550
-hazard_strip,timed_endpoints,14378
-hazard_strip,wire_length_um,1.02166e+06
+hazard_strip,power_mw,50.5469
+hazard_strip,setup_slack_ns,0.415509
+hazard_strip,synth_cells,16719
+hazard_strip,timed_endpoints,14432
+hazard_strip,wire_length_um,1.01767e+06
 hazard_strip_eco1,bench_frame_cycles,81032
 hazard_strip_eco1,bench_latency_cycles,1912
 hazard_strip_eco1,cell_area_um2,381557

@@ -10,8 +10,9 @@ restricted cell list at 118 MHz (8.47 ns), and is handed to chip integration as 
 
 ![hazard_engine routed](doc/images/hazard_engine_routed.png)
 
-*hazard_engine as streamed in run RC17 (2.0 with the three repairs, not signed off): the four strips north
-to south with their macros, the engine's logic in the west and east margins and the channels.*
+*hazard_engine as streamed in run RC18 (2.0 with the three repairs and the spare entries of the strip list;
+sign-off OPEN on the engine's cell-area goal): the four strips north to south with their macros, the
+engine's logic in the west and east margins and the channels.*
 
 ![hazard_engine west edge, release 1.1](doc/images/hazard_engine_1_1_west_edge.png)
 
@@ -25,22 +26,22 @@ to 1,690 um; the outline is the left end of the straps). In release 1.0 they sto
 release, and `git checkout 3238e27 && make signoff` rebuilds and signs it off (RC10). Release 1.1 has three
 faults that 2.0 repairs (doc/release.rst): a site lost when the entry that blocked it is superseded later,
 a second memory test from a `bist_start` pulse longer than a cycle, and `bist_done` still high two cycles
-after a grant. Main holds the 2.0 rebuild with those repairs: enable-driven clock gates on the register
-groups that load on few cycles, one Liberty revision, repair to sign-off's own limits, nets into memory
-inputs kept off Metal5, every clock net on a double-spacing rule, the engine's TopMetal2 straps run to the
-outline by the grid stage, the strip's outline and the engine's pins held at 1.1's, the engine's clock
-gates copied for each cluster of eight registers with a leaf buffer below every gate of more than three,
-shared tie cells, and two ECO rounds on each level's routed database.
+after a grant. Main holds the 2.0 rebuild with those repairs, the strip list's held and spare entries
+among them: enable-driven clock gates on the register groups that load on few cycles, one Liberty
+revision, repair to sign-off's own limits, nets into memory inputs kept off Metal5, every clock net on a
+double-spacing rule, the engine's TopMetal2 straps run to the outline by the grid stage, the strip's
+outline and the engine's pins held at 1.1's, the engine's clock gates copied for each cluster of eight
+registers with a leaf buffer below every gate of more than three, shared tie cells, two ECO rounds on the
+strip's routed database and four on the engine's.
 
-Run RC17, `make -j2 signoff` in a clean clone of 55535f0 (runs/runs.rst says how it went on), gave
-**SIGNOFF PASS for the strip** with RC16's figures (29 checks, on 3bdc1e9's bench: power 50.55 mW, cell
-area 379,347 um2, setup +0.811 ns, hold +0.057 ns). Its engine is the first layout of the engine with the
-three repairs. Its third ECO round stopped twice on congestion in the west margin and ran by hand with
-08b2092 and 458c6f8, and its sign-off read **SIGNOFF FAIL** (27 passed; failed: slack, clocks; open:
-goals): setup missed by 0.008 ns at one endpoint of the site merge, one configuration register's clock
-was 0.764 ns late against the port-skew limit of 0.5, and four clock pins had 215 ps of slew at typical
-against 150 (see Open items). DRC, LVS, IR drop, equivalence and the function checks passed. **Release
-2.0 is therefore not signed off at the engine.**
+Run RC18, `make -j2 signoff` in a clean clone of b30c3db taken on to a4735f8 (runs/runs.rst says how), lays
+out both levels with the repairs. It gave **SIGNOFF PASS for the strip** (29 checks: power 50.55 mW, cell
+area 381,367 um2, setup +0.416 ns, hold +0.053 ns) and **SIGNOFF OPEN for the engine**: 29 checks passed,
+and the one open item is the engine's cell-area goal, 274,379 um2 against 257,000, which signoff/pending
+lists. Setup (+0.165 ns), hold (+0.057 ns), clocks (port skew 0.328 ns, clock slew 146.1 ps at typical),
+power (213.80 mW), DRC, LVS, IR drop, equivalence and the function checks passed at the engine. Only
+SIGNOFF PASS is signed off, so **release 2.0 is signed off at the strip and not at the engine**, whose
+area goal stays open (see Open items).
 
 The configurations hold each level to the locked limits and to the release's own goals: the engine's power at
 most 220.0 mW, 5% below 1.1, and its own cell area at most 257,000 um2, the area 1.1 had before its route
@@ -49,15 +50,15 @@ in the engine.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | strip +0.811 ns (the site list's update path binds); engine **-0.008 ns, missed** (the site merge's head compare; without the repairs, RC14: +0.231; 1.1: +1.833) | RC17, RC14, RC7 |
-| hold, fast corner, 50 ps uncertainty | met | strip +0.057 ns (1.1: +0.062); engine +0.056 ns (1.1: +0.067) | RC17, RC7 |
-| power on the workload, typical | strip at most 52.35 mW, engine at most 220.0 mW (goals) | strip 50.55 mW (1.1: 52.35); engine 214.95 mW, goal met (1.1: 231.7 mW) | RC17, RC7 |
-| standard-cell area | strip at most 381,557 um2, engine at most 257,000 um2 (goals) | strip 379,347 um2 (without the repairs 376,390); engine 275,344 um2, goal missed, listed in signoff/pending (1.1: 288,889 um2) | RC17, RC7 |
-| clocks (sign-off's clock check) | port skew at most 0.5 ns, clock slew at most 150 ps | strip met; engine **missed**: one register's clock 0.764 ns from the mean, 215 ps of slew at four pins at typical | RC17 |
+| core clock, slow corner, 5% OCV, 0.25 ns uncertainty | 8.47 ns | strip +0.416 ns (the site list's update path binds); engine +0.165 ns (1.1: +1.833) | RC18, RC7 |
+| hold, fast corner, 50 ps uncertainty | met | strip +0.053 ns (1.1: +0.062); engine +0.057 ns (1.1: +0.067) | RC18, RC7 |
+| power on the workload, typical | strip at most 52.35 mW, engine at most 220.0 mW (goals) | strip 50.55 mW (1.1: 52.35); engine 213.80 mW, goal met (1.1: 231.7 mW) | RC18, RC7 |
+| standard-cell area | strip at most 381,557 um2, engine at most 257,000 um2 (goals) | strip 381,367 um2 (without the repairs 376,390); engine 274,379 um2, **goal missed**, listed in signoff/pending (1.1: 288,889 um2) | RC18, RC14, RC7 |
+| clocks (sign-off's clock check) | port skew at most 0.5 ns, clock slew at most 150 ps | strip 0.246 ns and 55.5 ps; engine 0.328 ns and 146.1 ps | RC18 |
 | strip outline | 2,251.7 x 767.3 um, as 1.1 | 1,727,804 um2 die, as 1.1 | RC13 |
 | latency, frame period | 2,380 cycles, 82,600 cycles at most | 1,912 and 81,032 cycles, as 1.1 | RC13 |
-| coverage | 90% lines and branches | strip 99.4% and 98.9%, engine 99.6% and 98.6% | RC16, M10 |
-| mutants | 85% all, 70% control logic; 2.0 at least 1.1's | strip 29 of 30 and 18 of 20 (1.1: 29, 18); engine 27 of 30 and 19 of 20 (1.1: 27, 19), by the bench alone | RC16, M10 |
+| coverage | 90% lines and branches | strip 99.7% and 99.2%, engine 99.8% and 98.9% | RC18 |
+| mutants | 85% all, 70% control logic; 2.0 at least 1.1's | strip 29 of 30 and 17 of 20 (1.1: 29, 18); engine 27 of 30 and 18 of 20 (1.1: 27, 19), by the bench alone; **control one below 1.1's at each level** (see Open items) | RC18 |
 
 Figures name the run in [runs/runs.rst](runs/runs.rst) that gave them. The records of release 2.0 are
 [runs/repairs_2_0.rst](runs/repairs_2_0.rst) (the three repairs, their tests and layout runs),
@@ -73,52 +74,39 @@ runs/clock_regions_*.txt, and the pictures in doc/images.
 
 ## Open items
 
-- The engine's sign-off with the three repairs failed (RC17: SIGNOFF FAIL, failed slack and clocks), so
-  2.0 has no engine hand-off folder and no project checks at the engine level; the project checks of
-  `make signoff` were not run. Setup missed by 0.008 ns at slow on `u_site_merge/head[17]`, the site
-  merge's head compare from the lane pipeline's `site_data_out` in channel 2 to the east margin, which the
-  ECO rounds resized to +0.01 ns and the third round's antenna diodes and reroute took 20 ps from. The
-  clock check failed on port skew: `u_lane_pipeline/cfg_out[87]` is clocked 0.764 ns after the mean,
-  because the gate of its configuration slice (y = 1,780 um) hangs on the branch of leaf 75, whose
-  buffers the first two ECO rounds split at y = 1,168 to 1,179 um. It failed on clock slew at typical
-  too: 215 ps against 150 at four pins, the worst on `clknet_leaf_41_clk_tap_west_clk_regs`, whose buffer
-  stands 200 um north of its registers and which the third round split. For leaf 75 the ECO's split put
-  the new buffer beside the old one, 600 um from the gate that it took over; for leaf 41 the split moved
-  three of seven loads to a new buffer and left the buffer 200 um from the rest. No round was run to mend
-  either. The third round ran by hand: it stopped at the end of its
-  incremental route (GRT-0232) and, with 08b2092, after its antenna diode (DRT-0352), and ran clean with
-  458c6f8, which lets the engine's incremental ECO routes, the antenna repair's included, leave a residue
-  of overflow to the detailed router as its route stage does. The first two rounds were not run again
-  with that script, so `make signoff` in a clean clone of 458c6f8 has not run as a whole (runs/runs.rst,
-  RC17). The second round's detailed route took 171 minutes on 40 rerouted nets.
-- On RC16's strip, `make macro-hold` (worst 0.288 ns at fast) and `make four-state` (617 cycles, no X or Z)
-  pass, and the clock-rule check fails with 8 clock nets that have a signal wire within the rule's spacing
-  (RC14: 18). Flat timing, scan shift, hold share, the antenna decks and the abstract comparison read the
-  engine too and were not run.
-- The engine's own cell area is 275,344 um2 in RC17 (275,570 in RC14) against the goal of 257,000
-  (signoff/pending gives RC14's figure, the cause and the three attempts): the clock gates that took its own logic from 22.3 to 12.1 mW cost
-  20,566 um2, and registers (155,445 um2) are 1.1's.
-- The engine abstract of RC14 moved two pins against 1.1 (`make check-abstract`). Since 2ab66fe the
-  floorplan places every signal pin at release 1.1's shape from runs/pin_shapes_hazard_engine.txt; on
-  RC15's engine floorplan `scan_enable` and `test_mode` sat at 1.1's x = 1,134.72 and 1,188.48 um, but
-  `make check-abstract` has not run on an abstract of the new layout.
+- The engine's own cell area is 274,379 um2 in RC18 (275,570 in RC14) against the goal of 257,000, the one
+  open item of its sign-off (signoff/pending gives RC14's figure, the cause and the three attempts): the
+  clock gates that took its own logic from 22.3 to 12.1 mW cost 20,566 um2, and registers (155,445 um2)
+  are 1.1's. Release 2.0 is therefore not signed off at the engine.
+- The control-logic mutant scores by the bench alone are one mutant below release 1.1's at each level
+  (strip 17 of 20 against 18, engine 18 of 20 against 19), which misses the aim of at least 1.1's. The new
+  survivor is the same mutant at both levels (strip 111, engine 92): `shift_out` inverted in the hold
+  branch of site_list's `entry_spare`, so that a spare bit stays in place while the list is read out.
+  Nothing reads the spare bits between the last candidate and the next frame's clear, so no bench can
+  tell it apart; this was judged by reading the RTL, not proved.
+- RC18's project checks (after the sign-off in `make signoff`) pass: the cell list on both final
+  databases, four-state (617 cycles, no X or Z), flat timing at both modes and corners (engine setup
+  +0.165 ns, hold +0.024 ns at fast), scan shift (every chain), hold share (0.04% and 3.38%), macro-pin
+  hold (0.498 and 0.209 ns), the hand-off folders, the engine abstract's supply access (338 strap ends)
+  and `make check-abstract` (both abstracts as 1.1's pin tables and shapes, the engine's 128 pins
+  included). The flat-timing check rejects its bad input. In that make, the last five ran beside the
+  hand-off and failed on its missing files, so they ran again once 33df866 ordered them after it. The
+  clock-rule check fails at the strip with 10 clock nets that have a signal wire within the rule's
+  spacing (RC16: 8, RC14: 18), and its recipe stops there, so the engine's clock rule was not checked.
 - The strip's mutant survivors are the minimum filter's `fold_active` (5), whose extra fold cycles, read
-  from the RTL, feed no flag (not proved), and the hazard score's `score_value` (98), seen only on
-  `score_tdata` while `score_tvalid` is low, which the documents leave open. The engine's two survivors are
-  memory-pin mutants: 1 (address bit 4 of `u_strip2.u_score` inverted at the pin, so every word is read
-  from where it was written) and 17 (port A of `u_strip1.u_colsum1` enabled in every cycle, a read port
-  whose extra reads no row uses). runs/mutants.rst traces both (there as 1 and 16 of M8's draw); the RTL
-  they read through was not changed by the repairs. Judged equivalent by reading, not proved.
-- `make scan-shift` failed on RC14: the chain trace looked through at most eight buffers, and hold repair
-  strung ten on `u_bist_collect/bist_fail`'s shift path. With 516b5d6 it follows 64, and on RC14's
-  databases every chain then shifts in order (chains of 1,961 and 1,962 flops); the cut-chain case is still
-  rejected.
-- The engine's ECO still splits nine clock leaves of the tree builder over its three rounds, and the region
-  means span 0.239 ns at slow against the aim of 0.10 ns (runs/engine_clock.rst). Its worst setup path
-  runs through a five-deep chain of `sg13g2_buf_1` on `u_config_decoder`'s bank-gate enable, which fans
-  out to 414 gate copies (`make buffer-chains`: seven links under 0.5 ns of slack in RC14), and the strip
-  configuration nets to three strips (up to 1,950 um) are driven by small placement buffers, which the
-  ECO's rounds mend one at a time.
+  from the RTL, feed no flag (not proved), the hazard score's `score_value` (98), seen only on
+  `score_tdata` while `score_tvalid` is low, which the documents leave open, and site_list's spare bit
+  (111, above). The engine's survivors are the same spare-bit mutant (92) and two memory-pin mutants: 1
+  (address bit 4 of `u_strip2.u_score` inverted at the pin, so every word is read from where it was
+  written) and 17 (port A of `u_strip1.u_colsum1` enabled in every cycle, a read port whose extra reads no
+  row uses). runs/mutants.rst traces the memory-pin pair (there as 1 and 16 of M8's draw). Judged
+  equivalent by reading, not proved.
+- The engine's clock leaves are still made long by the tree stage in the margins and channels: RC18's
+  first ECO round found three over 0.2 ns at slow and upsized their drivers. The engine's own regions'
+  mean arrivals span 3.501 to 3.604 ns at slow (0.103 ns, against the aim of 0.10 in runs/engine_clock.rst)
+  and the strips' clock pins 3.393 to 3.473 ns (runs/clock_regions_slow.txt). The ECO's first round still inserts `sg13g2_buf_1` fanout buffers that it times
+  without wires (RC18: -1.36 ns on its extraction, mended by the second round), and clock slew at typical
+  is 146.1 ps against 150.
 - On RC14 the strict and the kit's antenna decks give no marker at either level (`make antenna-strict`;
   30 strip gate shapes at 150 or more), but `make antenna-nets` fails: four of the 30 gates trace to both
   ports' `BIST_ADDR` pins of a two-port memory, which the trace takes as no single pin, so
@@ -163,7 +151,7 @@ synthesizes both levels, places the strip, holds it to the floorplan and scan ta
 `signoff --early` on both levels.
 
 `make signoff` builds both levels from synthesis (`make gds-strip`, which ends with two ECO rounds on the
-strip's extracted routes, then `make gds-engine`, which ends with three on the engine's), writes the views,
+strip's extracted routes, then `make gds-engine`, which ends with four on the engine's), writes the views,
 and runs sign-off with
 signoff/hazard_strip.toml and signoff/hazard_engine.toml. It then runs the project's own checks on the
 final databases: the cell list, the scan shift simulation, the four-state reset simulation, flat timing,
@@ -180,18 +168,18 @@ runs/clock_regions_*.txt). Other targets: `make synth-strip`, `make place-strip`
 candidate streams through site_list against the model), `make buffer-chains` (chains of `sg13g2_buf_1` on the engine's near-critical paths), and `make lockstep` with `make lockstep-fails`, which run the bench
 with release 1.1's RTL beside the current RTL and compare them every cycle.
 
-On the 15-core machine, RC16 took 15 minutes for the strip from synthesis to its GDS and 23 to 26 for
-its sign-off. Alone on the machine, RC17 took 23 minutes for the strip from synthesis to its GDS and 18 for
-its sign-off, the engine 38 minutes from its floorplan to its finished database, and the engine's first
-and second ECO rounds 37 and 171 minutes. Shared with other runs, RC13 took 41 minutes for the strip from synthesis to its GDS
+On the 15-core machine, RC18 took 21 minutes for the strip from synthesis to its GDS and 20 for its
+sign-off, 53 minutes for the engine's route stage (of about 77 from its floorplan to its finished
+database), 18, 8, 7 and 4 minutes for its four ECO rounds and 21 for its sign-off, whose DRC check takes
+most of it. RC17's engine ECO rounds had taken 37, 171 and 31 minutes. Shared with other runs, RC13 took 41 minutes for the strip from synthesis to its GDS
 and 34 for its sign-off, and the engine 102 minutes from its floorplan to its finished database. Release 1.1's `make signoff` took 96 minutes
 (RC10). CI (`.ci/run` in a fresh clone with an empty HOME) passed in 12 minutes 34 seconds on an idle
 machine (CI6, 1d84aaf), in 29 minutes 25 seconds on 9621b08 beside two engine routing runs (CI7) and in
 22 minutes 7 seconds on b7be216 beside one (CI8). With the two levels' bench and mutant runs beside each
 other (`make -j3 ci`) it passed in 15 minutes 38 seconds on c996050 on a loaded machine (CI9), and in
 6 minutes 22 seconds on c0739ad beside one engine routing run (CI10); `.ci/run` with an empty HOME passed
-in 6 minutes 12 seconds on a880c1a (CI11) and in 7 minutes 18 seconds on 1a677a8 beside an engine ECO
-round (CI12).
+in 6 minutes 12 seconds on a880c1a (CI11), in 7 minutes 18 seconds on 1a677a8 beside an engine ECO
+round (CI12) and in 5 minutes 54 seconds on 7ad1df1 beside an engine route stage (CI13).
 Build results go to `build/`, which may be a link to a cache folder; every stage runs again only when the
 content of its inputs changes.
 
