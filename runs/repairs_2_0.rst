@@ -201,13 +201,13 @@ its setup repair:
 Sign-off on the fourth round read setup +0.165 ns, hold +0.057 ns, port skew 0.328 ns and clock slew
 146.1 ps at typical, and SIGNOFF OPEN with the cell-area goal (274,379 um2) as its one open item.
 
-Checks not run
+Project checks
 --------------
 
-On RC16's strip, ``make macro-hold`` passed (worst 0.288 ns at fast, 0.665 ns at slow) and ``make
-four-state`` passed (617 cycles, no X or Z on a control output). ``make check-clock-rule`` on the strip
-failed with 8 clock nets within the rule's spacing of a signal wire (RC14: 18). Flat timing, scan shift,
-hold share, the antenna decks, the hand-off and the abstract comparison read the engine too and were not
-run, and neither was the engine's sign-off. RC17's strip gave the same sign-off figures as RC16's, and
-RC17's engine sign-off ran and failed; the project checks were not run on RC17 at either level, since
-they follow the engine's sign-off in ``make signoff``.
+On RC18 every project check of ``make signoff`` passes at both levels but the clock rule: the cell list,
+four-state, flat timing, scan shift, hold share, macro-pin hold, the hand-off folders, the engine's supply
+access, the abstract comparison with 1.1 and both antenna decks (no marker; 65 strip gates at 150 or more,
+traced in runs/antenna_nets_2_0.txt). The clock-rule check fails at the strip with 10 clock nets that have
+a signal wire within the rule's spacing, and stops before the engine's. The hand-off checks first failed
+on a hand-off folder that the same make had not yet written, and passed once 33df866 ordered them after
+it.

@@ -89,9 +89,9 @@ runs/clock_regions_*.txt, and the pictures in doc/images.
   +0.165 ns, hold +0.024 ns at fast), scan shift (every chain), hold share (0.04% and 3.38%), macro-pin
   hold (0.498 and 0.209 ns), the hand-off folders, the engine abstract's supply access (338 strap ends)
   and `make check-abstract` (both abstracts as 1.1's pin tables and shapes, the engine's 128 pins
-  included). The flat-timing check rejects its bad input. In that make, the last five ran beside the
-  hand-off and failed on its missing files, so they ran again once 33df866 ordered them after it. The
-  clock-rule check fails at the strip with 10 clock nets that have a signal wire within the rule's
+  included), and the antenna checks below. The flat-timing and antenna-trace checks reject their bad
+  inputs. In that make, the hand-off checks ran beside the hand-off and failed on its missing files, so
+  they ran again once 33df866 ordered them after it. The clock-rule check fails at the strip with 10 clock nets that have a signal wire within the rule's
   spacing (RC16: 8, RC14: 18), and its recipe stops there, so the engine's clock rule was not checked.
 - The strip's mutant survivors are the minimum filter's `fold_active` (5), whose extra fold cycles, read
   from the RTL, feed no flag (not proved), the hazard score's `score_value` (98), seen only on
@@ -107,11 +107,10 @@ runs/clock_regions_*.txt, and the pictures in doc/images.
   and the strips' clock pins 3.393 to 3.473 ns (runs/clock_regions_slow.txt). The ECO's first round still inserts `sg13g2_buf_1` fanout buffers that it times
   without wires (RC18: -1.36 ns on its extraction, mended by the second round), and clock slew at typical
   is 146.1 ps against 150.
-- On RC14 the strict and the kit's antenna decks give no marker at either level (`make antenna-strict`;
-  30 strip gate shapes at 150 or more), but `make antenna-nets` fails: four of the 30 gates trace to both
-  ports' `BIST_ADDR` pins of a two-port memory, which the trace takes as no single pin, so
-  runs/antenna_nets_2_0.txt was not written. `make clock-report` wrote runs/clock_regions_*.txt from RC14:
-  region means 3.571 to 3.810 ns at slow. `signoff run --release` was not run on 2.0's engine.
+- On RC18 the strict and the kit's antenna decks give no marker at either level (`make antenna-strict`).
+  The strict deck lists 65 strip gate shapes at a ratio of 150 or more (RC14: 30), the worst at 198.8
+  against the deck's 200 on a placement fanout net with 560 um of Metal5, and `make antenna-nets` traced
+  each to its net in runs/antenna_nets_2_0.txt. `signoff run --release` was not run on 2.0's engine.
 - In RC12's strip, three nets into memory inputs still carry a short Metal5 jog that the detailed router
   took off their Metal3 guides. The strict antenna deck gives no marker on RC12's strip GDS (AN8, 30 gate
   shapes listed at 150 or more); the kit's deck was not run on it.
